@@ -442,6 +442,11 @@ A beat is transferred in each ``clk`` cycle in which ``in_valid`` and ``in_ready
 ``in_ready`` comes from a flop and can stay 1 in consecutive cycles, so the port takes one beat every
 cycle. The source must hold a beat until it is taken.
 
+The port signals go straight into a register stage, and a taken beat reaches the stage's three-beat
+buffer, and the decoder, one cycle later. ``in_ready`` for the next cycle is decided from the registered
+state for each beat that the port may take in the current cycle, and the port signals only select
+among those terms at the ``in_ready`` flop.
+
 The stream of a UCI carries its E LLRs in ceil(E/8) beats. LLR k is lane (k mod 8) of beat floor(k/8).
 The first beat carries ``in_first`` = 1 and the last ``in_last`` = 1 (both on a single-beat stream).
 Lanes beyond E in the last beat are ignored.

@@ -709,7 +709,9 @@ Clocks and constraints
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps. The ingress inputs and ``in_ready`` have
 765 ps of external delay, the result port 530 ps, the power handshake 470 ps and AHB-Lite
-1,250 ps. The two clocks meet in the descriptor queue (an asynchronous FIFO), the table access
+1,250 ps. Since the ingress budget leaves about 375 ps inside the block, ``in_valid``, ``in_llr``,
+``in_first`` and ``in_last`` go straight into flops of the ingress port stage, and the only logic behind
+them is the selection among five precomputed terms at the ``in_ready`` flop. The two clocks meet in the descriptor queue (an asynchronous FIFO), the table access
 path, the status and count registers and the reset synchronizers, and every crossing goes
 through the two-flop synchronizer wrapper ``pdec_sync``.
 

@@ -25,14 +25,19 @@ export GDS_ALLOW_EMPTY = fake.*
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/scripts/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State machines keep the RTL's encoding (no FSM pass), so that the proof against the RTL pairs every register.
+export SYNTH_ARGS = -noabc -nofsm
 
 # floorplan and placement
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Margins for what routing and extraction take away after the flow's last repair: route-1 lost 30 ps of setup
+# and 12 ps of hold, and its slews reached 0.40 ns against sign-off's 0.32 ns.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

@@ -82,6 +82,7 @@ module dory_pdec (
   logic        desc_valid;
   logic        discard_pop;
   logic [1:0]  claims;
+  logic        ingress_staged;
   logic        llr_valid;
   logic [47:0] llr_data;
   logic        llr_first;
@@ -198,6 +199,7 @@ module dory_pdec (
     .h2c_rst      (h2c_rst),
     .pop          (queue_pop),
     .claims       (claims),
+    .staged       (ingress_staged),
     .head_valid   (head_valid),
     .head_data    (head_data),
     .entries_c    (entries_c),
@@ -252,6 +254,7 @@ module dory_pdec (
     .allow_new   (allow_new),
     .allow_open  (allow_open),
     .power_lost  (power_lost),
+    .stage_busy  (ingress_staged),
     .idle        (ingress_idle)
   );
 

@@ -62,3 +62,4 @@ if {$count == 0} {
   error "no M9 strap of VDD_DEC to carry its pins"
 }
 puts "pdn: $count VDD_DEC pins on M9"
+source $::env(PROJECT_DIR)/flow/scripts/pdn_vias.tcl

@@ -26,9 +26,13 @@ export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pdec_core/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pdec_core/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdec_core/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn_vias.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_layers.tcl

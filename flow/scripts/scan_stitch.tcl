@@ -48,8 +48,22 @@ proc take_from_tie {block port net} {
   if {$driver eq "" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
     error "$port is driven by logic, not by a tie cell that scan can take over"
   }
-  $sink disconnect
-  $sink connect $net
+  if {$sink eq [$block findBTerm $port]} {
+    # The flow buffers no port that a tie cell drives, so a port that scan takes over gets its buffer here.
+    set name "scan_port_[regsub -all {[^A-Za-z0-9_]} $port _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set port_net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $sink disconnect
+    $sink connect $port_net
+    set box [$sink getBBox]
+    $buffer setLocation [$box xMin] [expr {max([$box yMin] - 2000, 0)}]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $sink disconnect
+    $sink connect $net
+  }
   if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $tied

@@ -24,7 +24,8 @@ synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
-renames -wire
+# flops take the names of the registers they hold, for the proof against the RTL
+yosys rename -wire {t:$_*DFF*}
 opt -purge
 
 # flops and logic

@@ -14,6 +14,7 @@ module pdec_desc_queue (
   input  logic        h2c_rst,
   input  logic        pop,
   input  logic [1:0]  claims,
+  input  logic        staged,
   output logic        head_valid,
   output logic [24:0] head_data,
   output logic [3:0]  entries_c,
@@ -115,9 +116,11 @@ module pdec_desc_queue (
   assign wptr_c    = wptr_gray_c ^ (wptr_gray_c >> 1) ^ (wptr_gray_c >> 2) ^ (wptr_gray_c >> 3);
   assign entries_c = wptr_c - rptr;
 
-  // descriptors queued before hresetn are dropped once no started stream still needs them
+  // descriptors queued before hresetn are dropped once no started stream still needs them, and no beat waits
+  // in the ingress port stage, since such a beat may start a stream in the next cycle
   assign take       = head_valid && pop;
-  assign drain_step = drain_c && !clk_reset && !pop && (rptr != target) && (entries_c != 4'd0) && (claims == 2'd0);
+  assign drain_step = drain_c && !clk_reset && !pop && (rptr != target) && (entries_c != 4'd0) && (claims == 2'd0)
+                      && !staged;
   assign rptr_next  = rptr + 4'd1;
 
   always_ff @(posedge clk) begin

@@ -146,8 +146,9 @@ def draw_map(path, title, nodes, full_scale):
     plot_width = 600
     xs = [x for x, _, _ in nodes]
     ys = [y for _, y, _ in nodes]
-    span_x = max(max(xs) - min(xs), 1.0)
-    span_y = max(max(ys) - min(ys), 1.0)
+    x_low, y_high = min(xs), max(ys)
+    span_x = max(max(xs) - x_low, 1.0)
+    span_y = max(y_high - min(ys), 1.0)
     plot_height = max(round(plot_width * span_y / span_x), 40)
     margin = 10
     header = 50
@@ -158,8 +159,8 @@ def draw_map(path, title, nodes, full_scale):
     worst = [[-1.0] * width for _ in range(height)]
     size = 2
     for x, y, drop in nodes:
-        column = margin + round((x - min(xs)) / span_x * (plot_width - 1))
-        row = header + margin + round((max(ys) - y) / span_y * (plot_height - 1))
+        column = margin + round((x - x_low) / span_x * (plot_width - 1))
+        row = header + margin + round((y_high - y) / span_y * (plot_height - 1))
         for dy in range(-size, size + 1):
             for dx in range(-size, size + 1):
                 r, c = row + dy, column + dx

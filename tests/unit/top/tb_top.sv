@@ -836,6 +836,10 @@ module tb_top;
     while (source.size() > 20) begin
       @(posedge clk);
     end
+    // the first stream's last beat passes the ingress port stage and its buffer before the core holds off
+    while (dut.u_core.pend.size() == 0 && dut.u_core.state == 2'd3) begin
+      @(posedge clk);
+    end
     dut.u_core.hold_ready = 1'b1;
     while (dut.u_result.skid_valid !== 1'b1 || dut.claims == 2'd0) begin
       @(posedge clk);
