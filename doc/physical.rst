@@ -103,7 +103,9 @@ to their loads. The reliability table's two 128x64 halves stand against the nort
 the west half mirrored, so that the pins of both face a shared 10.8 um channel between them. The rows between
 the table and the partition hold the table controller and the partition's table port. The power controller and
 the clamps lie under the power group, west of the table, which keeps ``clk`` in the middle while the port groups
-keep the order of the requirements. The halves' first pins are on the M5 tracks in x and the M4 tracks in y.
+keep the order of the requirements. After global placement each clamp is moved straight above the partition
+pin that it clamps, and the detailed placer takes it to the nearest free site, because the nets from the
+partition's outputs to the clamps carry no buffer. The halves' first pins are on the M5 tracks in x and the M4 tracks in y.
 
 Partition
 ---------
@@ -141,7 +143,10 @@ Routing layers
 --------------
 
 The partition routes signals on M1 to M6 and uses M7 for supply only. The top routes signals on M1 to M7 and
-uses M8 and M9 for supply only.
+uses M8 and M9 for supply only. Global routing of the partition reduces M2 by 45 percent, M3 by 35, M4 by 25
+and the layers above by 15, where the platform reduces all by 25 percent. With the flat reduction the partition
+used M2 at 60 percent and M5 and M6 at under 20, and detailed routing started from 51,097 violations. The
+reduction is set just ahead of global routing, so that placement still sees the platform's figure.
 
 Partition budgets
 =================
@@ -236,7 +241,10 @@ layers. Over the partition they carry VDD_DEC and VSS and land on the partition'
 VDD_AON and VSS. VSS is one piece of metal: each M9 VSS strap of the partition is carried across the edge to
 the strip's strap above it. The partition's M5 straps are twice the stock width, because the SRAMs draw their
 current through them. Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um and those
-between M8 and M9 one of 0.114 um, which the kit's spacing rules need.
+between M8 and M9 one of 0.114 um, which the kit's spacing rules need. The SRAMs' supply rails are M4
+shapes 96 nm tall, and the grid generator draws each M4 to M5 via over them with a bottom enclosure of the
+same height, which the kit's rule M4.W.3 forbids (no M4 shape whose vertical width is an even multiple of the
+minimum). After the grid is built each such via is replaced by a copy whose M4 shape is 94 nm tall.
 
 Bumps
 -----
@@ -303,7 +311,9 @@ Every flop is replaced by its scan twin after the floorplan (SDFH for DFFHQN, sa
 inverting output), with ``scan_en`` on its scan enable. Every clock gate must already have ``scan_en`` on its
 test enable. After global placement the flops of each clock are sorted from west to east into as many columns
 as that clock has chains, of equal count, and each column is stitched south on its west half and north again
-on its east half. The chain's scan output takes over the port from the tie cell of the RTL.
+on its east half. The chain's scan output takes over the port from the tie cell of the RTL, through the
+port's buffer, and a port that the flow left without one (it buffers no port that a tie cell drives) gets a
+``BUFx2`` of its own.
 
 .. list-table::
    :header-rows: 1

@@ -375,6 +375,25 @@ module tb_top;
     end
   end
 
+  // staged first beat during a drain
+  int staged_drains = 0;
+
+  always @(negedge clk) begin
+    if (dut.u_queue.drain_c === 1'b1 && dut.u_ingress.port_valid === 1'b1 && dut.u_ingress.port_beat[49] === 1'b1
+        && dut.claims === 2'd0 && dut.u_queue.rptr !== dut.u_queue.target) begin
+      staged_drains <= staged_drains + 1;
+    end
+  end
+
+  // descriptors handed to the decoder
+  logic [10:0] desc_taken [$];
+
+  always @(negedge clk) begin
+    if (dut.u_queue.take === 1'b1) begin
+      desc_taken.push_back(dut.u_queue.head_data[10:0]);
+    end
+  end
+
   // measurements reported for the interface description
   int rst_busy_cycles = 0;
   int ctrl_waits = 0;
@@ -905,6 +924,103 @@ module tb_top;
     compare_results("started UCI and new UCI decoded, others dropped");
   endtask
 
+  task automatic test_full_rate();
+    logic [31:0] sum;
+    int          base;
+    int          cycles = 0;
+    int          beats = 0;
+    group = "full rate";
+    while (pwr_ack !== 1'b1) begin
+      @(posedge clk);
+    end
+    @(posedge hclk);
+    #(DRIVE);
+    dut.u_core.stall_mask = 4'd0;
+    res_stall_mask        = 4'd0;
+    push_desc(11'd64, 14'd4000);
+    push_desc(11'd100, 14'd800);
+    base = beats_taken;
+    sum = add_stream(500, 8000);
+    expect_uci(11'd64, sum, 1'b0);
+    sum = add_stream(100, 8001);
+    expect_uci(11'd100, sum, 1'b0);
+
+    // window over beats 100 to 399 of the first stream
+    for (int n = 0; (n < 5000) && (beats_taken - base < 100); n++) begin
+      @(negedge clk);
+    end
+    for (cycles = 0; cycles < 300; cycles++) begin
+      @(negedge clk);
+      if (in_valid && in_ready) begin
+        beats++;
+      end
+    end
+    check("one beat every cycle in a long stream", (beats == cycles) && (beats_taken - base < 500));
+    if (beats != cycles) begin
+      $display("  %0d beats in %0d cycles", beats, cycles);
+    end
+    wait_results();
+    compare_results("full-rate streams decoded");
+  endtask
+
+  task automatic test_staged_hresetn();
+    logic [31:0] sum;
+    logic [31:0] status;
+    int          hits = 0;
+    int          errors = dut.u_core.frame_errors;
+    group = "first beat and hresetn";
+    for (int offset = 0; offset < 10; offset++) begin
+      int   seen = staged_drains;
+      int   base;
+      logic started;
+
+      // three descriptors, then a stream offered across the hresetn
+      desc_taken.delete();
+      push_desc(11'd64, 14'd64);
+      push_desc(11'd96, 14'd64);
+      push_desc(11'd128, 14'd64);
+      @(posedge hclk);
+      #(DRIVE);
+      base = beats_taken;
+      fork
+        begin
+          repeat (offset) @(negedge clk);
+          sum = add_stream(8, 8100 + offset);
+        end
+        begin
+          hwait(2);
+          hresetn = 1'b0;
+          hwait(1);
+          hresetn = 1'b1;
+        end
+      join
+      for (int n = 0; (n < 200) && (dut.u_reset.h2c_rst !== 1'b0 || dut.u_queue.drain_c !== 1'b0); n++) begin
+        @(posedge clk);
+      end
+      repeat (10) @(posedge clk);
+      started = beats_taken != base;
+      hits += (staged_drains != seen) ? 1 : 0;
+
+      // a stream that began before the reset keeps the oldest descriptor, the rest are dropped
+      read_status(status);
+      check($sformatf("offset %0d queue emptied", offset), status[12:8] == 5'd0);
+      ahb_write(CTRL_ADDR, 32'd3);
+      push_desc(11'd40, 14'd64);
+      if (started) begin
+        expect_uci(11'd64, sum, 1'b0);
+        sum = add_stream(8, 8200 + offset);
+      end
+      expect_uci(11'd40, sum, 1'b0);
+      wait_results();
+      compare_results($sformatf("offset %0d decoded with the expected descriptors", offset));
+      check($sformatf("offset %0d descriptors handed over", offset),
+            started ? ((desc_taken.size() == 2) && (desc_taken[0] == 11'd64) && (desc_taken[1] == 11'd40))
+                    : ((desc_taken.size() == 1) && (desc_taken[0] == 11'd40)));
+    end
+    check("sweep hits a staged first beat", hits > 0);
+    check("no pop without a descriptor", dut.u_core.frame_errors == errors);
+  endtask
+
   initial begin
     repeat (4) @(posedge hclk);
     #(DRIVE);
@@ -929,6 +1045,8 @@ module tb_top;
     test_hresetn_traffic();
     test_first_after_rst_n();
     test_power_loss();
+    test_full_rate();
+    test_staged_hresetn();
 
     $display("measured: clk_in_reset falls %0d hclk cycles after rst_n rises", release_time);
     $display("measured: rst_n clk_in_reset %0d hclk cycles, TABLE waits %0d..%0d, TBL_CTRL waits %0d, first push waits %0d",
