@@ -5,7 +5,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-cores=${FLOW_CORES:-8}
+# thread counts of the recorded runs, since the router repeats exactly only at a fixed count
+core_cores=${CORE_CORES:-12}
+top_cores=${TOP_CORES:-8}
 jobs=${JOBS:-8}
 logs=build/signoff-run
 rm -rf "$logs"
@@ -35,10 +37,10 @@ core=build/flow/pdec_core/results/asap7/pdec_core/base
 top=build/flow/dory_pdec/results/asap7/dory_pdec/base
 
 # partition, then its sign-off beside the top's flow
-step flow-pdec_core make views-pdec_core FLOW_CORES="$cores"
+step flow-pdec_core make views-pdec_core FLOW_CORES="$core_cores"
 step signoff-pdec_core sign signoff/pdec_core.toml &
 core_signoff=$!
-step flow-dory_pdec make handoff FLOW_CORES="$cores"
+step flow-dory_pdec make handoff FLOW_CORES="$top_cores"
 wait "$core_signoff"
 step signoff-dory_pdec sign signoff/dory_pdec.toml
 
