@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each finding
 below gives the failing case, its severity, the fix that the specification now carries and the test or
 run that covers it. Bench runs are named by their ``+test`` argument in the top-level testbench, unit
-benches by their folder under ``tests/unit``. R13 to R17 come from a second review of the plan, and R18
-from the first routing of the top.
+benches by their folder under ``tests/unit``. R13 to R17 come from a second review of the plan, R18
+from the first routing of the top and R19 from its first sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,12 @@ from the first routing of the top.
      - The table is two 128x64 halves in R0 and MY, pins facing a shared channel, with the bank of
        the last read selecting the output.
      - floorplan check, the top's routing; benches ``regs`` and ``workload``, four-state run
+   * - R19
+     - high
+     - ``in_valid`` and ``in_first`` pass the ingress acceptance logic before their first register, and
+       miss the 375 ps that the ingress budget leaves by 41.6 ps at SS (sign-off of the routed top).
+     - The port signals go straight into a register stage. A three-slot buffer keeps full rate, and
+       ``in_ready`` is selected by the port signals among five precomputed terms. The queue does not
+       drop a descriptor after ``hresetn`` while a beat waits in the stage, since it may start a stream.
+     - unit bench ``top`` (full rate, first beat and ``hresetn``); benches ``workload`` and ``regs``;
+       sign-off timing of the top

@@ -377,5 +377,7 @@ Flow
      - the floorplan and scan targets, by default on the partition at global placement;
        ``CHECK_STAGE=3_place CHECK_LEVELS="pdec_core dory_pdec"`` checks both placed levels
 
-Every run uses four threads. The RTL is read from ``rtl/files.f``, or from every file under ``rtl/`` but the
+A run uses four threads unless ``FLOW_CORES`` gives another count. ``make signoff`` builds the partition with
+twelve and the top with eight, the counts of route-2, since the router repeats exactly only at a fixed count.
+The RTL is read from ``rtl/files.f``, or from every file under ``rtl/`` but the
 SRAM models while that list does not exist, and ``RTL_ROOT`` points the flow at a copy of the checkout.

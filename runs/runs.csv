@@ -22,3 +22,8 @@ route-1 pdec_core,route,-29.9,-29.9,-2.5,0.00,1,12302
 route-1 dory_pdec,route,-41.6,-683.0,4.1,0.00,0,645
 signoff-1 pdec_core,signoff,-29.9,-29.9,-2.5,,1,12302
 signoff-1 dory_pdec,signoff,-41.6,-683.0,4.1,,0,645
+floorplan-3 pdec_core narrowed,grt,22.5,,,0.00,,12697
+route-2 pdec_core,route,5.2,0.0,10.3,0.00,1,12643
+route-2 dory_pdec,route,15.2,0.0,10.8,0.00,0,757
+signoff-2 pdec_core,signoff,5.2,0.0,10.3,,1,12643
+signoff-2 dory_pdec,signoff,15.2,0.0,10.8,,0,757

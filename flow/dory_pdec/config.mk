@@ -43,3 +43,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/dory_pdec/post_place.tcl
 export SCAN_CHAINS = clk 14 hclk 15
+
+# The top's long strip nets into the partition's pins ended up to 8 ps over 0.32 ns after extraction at a
+# margin of 20 percent (route-2).
+export SLEW_MARGIN = 30

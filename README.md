@@ -9,64 +9,66 @@ along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz wit
 
 ![routed top level, the partition as its abstract](runs/layout-routed.png)
 
+![routed partition](runs/layout-partition.png)
+
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` keeps their records. Sign-off figures are
-`signoff run` at both levels on the routed layouts of route-1 (partition at commit b7a53ca's RTL, top with the
-reliability table in two halves, commit bd35eec), with extracted parasitics at SS, TT and FF. Flat timing,
-the scan shift simulation, the four-state run, the clamp check and the utilization and SLVT script ran on
-the same layouts. Power and IR figures rest on the typical-only SRAM views and the specification's SRAM
-powers, so they are estimates.
+`signoff run` at both levels (signoff-2) on the layouts of route-2, built from the RTL of commit f7d8792, with
+extracted parasitics at SS, TT and FF. Flat timing, the scan shift simulation, the four-state run, the clamp
+check and the utilization and SLVT script ran on the same layouts (checks-2). Power and IR figures rest on the
+typical-only SRAM views and the specification's SRAM powers, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | partition -29.9 ps at one endpoint; top -41.6 ps (24 endpoints, `in_valid` into the ingress skid buffer); flat -41.6 ps | signoff-1, flat timing |
-| Hold at FF | no negative slack | partition -2.5 ps at two SRAM write-data pins; top +4.1 ps; flat -2.5 ps | signoff-1, flat timing |
-| Clock `hclk` | 400 MHz | met | signoff-1 |
+| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | partition +5.2 ps; top +15.2 ps; flat +5.2 ps | signoff-2, checks-2 |
+| Hold at FF | no negative slack | partition +10.3 ps; top +10.8 ps; flat +10.7 ps | signoff-2, checks-2 |
+| Clock `hclk` | 400 MHz | met | signoff-2 |
 | Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | sign-off bench, workload |
-| Size | about 50,000 cells, list of 4 to 8 | list of 4: 94,942 partition cells in synthesis; 98,419 placed | signoff-1, list-size |
+| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,439 partition cells in synthesis; 102,596 placed | signoff-2, list-size |
 | SRAMs | 13 at a list of 8 | 9 in the partition at a list of 4, and the table as two 128x64 halves | list-size, route-1 |
-| Starting utilization | 52% flat | 51.9% flat, 61.2% in the partition; 53.3% flat after routing | utilization script |
-| SLVT share | at most 35% of cells | 21.7% of both levels (22.1% partition, 13.1% top) | utilization script |
-| Static IR drop at 1.25 times peak | 3% per rail (2.1% top, 0.3% partition) | partition 0.19% at peak, 0.24% at 1.25 times peak (limit 0.3%); top not measured, because the locked power limit names the table macro that R18 replaced | signoff-1 |
-| Clamp check | every decoder net clamped | 77 of 77 partition outputs through an AND2 clamp, no buffer ahead of a clamp, enable from `u_power.clamp_en` | clamp check on the routed top |
-| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | passes (783 always-on flop bits, 77 clamped bits) | four-state run, CI |
-| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 644 and 645 flops, chains 14 and 15 of 398 and 348 flops | checks-1 |
-| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | partition 270 to 380 ps (mean 306 ps) and 110 ps spread at SS; strip 27 ps; boundary 143 ps | flat timing clock report |
-| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85%; top 90.0% and 90.0% | signoff-1 |
-| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.5% branches | signoff-1 |
+| Starting utilization | 52% flat | 52.4% flat, 61.4% in the partition; 54.8% flat after routing | checks-2 |
+| SLVT share | at most 35% of cells | 22.1% of both levels after routing | checks-2 |
+| Static IR drop at 1.25 times peak | 3% per rail (2.1% top, 0.3% partition) | partition 0.22% (VDD_DEC) and 0.29% (VSS) at peak against 0.3%; top not measured, because the locked power limit names the table macro that R18 replaced | signoff-2 |
+| Clamp check | every decoder net clamped | 77 of 77 partition outputs through an AND2 clamp within 4 um of its pin, no buffer ahead of a clamp, enable from `u_power.clamp_en` | checks-2 |
+| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | passes (885 always-on flop bits, 77 clamped bits) | checks-2, CI |
+| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 644 and 645 flops, chains 14 and 15 of 493 and 344 flops | checks-2 |
+| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | partition 279 to 385 ps (mean 307 ps) and 106 ps spread at SS; boundary 114 ps | checks-2 |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85%; top 90.0% and 90.0% | signoff-2 |
+| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-2 |
 
 ## Status
 
-**Not signed off.** Both levels are routed to GDS and have had a whole `signoff run` (signoff-1): the
-partition ends SIGNOFF OPEN, with every miss in `signoff/pending` and its figure, and so does the top
-where its rows cover what failed. The misses are small against the period but real:
+**Not signed off.** Both levels were rebuilt from synthesis and routed to GDS (route-2), and each had a whole
+`signoff run` in both modes (signoff-2). Both end SIGNOFF OPEN: every miss is in `signoff/pending` with its
+figure. Setup and hold are met at every corner of both levels and in flat timing. What stays open:
 
-- setup: -29.9 ps at one partition endpoint, and -41.6 ps at the top's ingress, where `in_valid` and
-  `in_first` pass through acceptance logic before their first register;
-- hold: -2.5 ps at two SRAM write-data pins in the partition at FF;
-- slew: 154 partition pins over 0.32 ns after extraction, 25 clamp inputs at the top on the partition's scan
-  outputs, and 11 partition clock pins over 60 ps at TT on a register leaf that also carries an SRAM's
-  clock pins;
-- layout: one M4 spacing violation in the partition, 510 M4.W.3 markers in the sampled DRC windows of the
-  top, and two top scan outputs without a port buffer;
-- the RTL proof of the partition cannot pair the state registers that synthesis re-encodes;
+- partition slew: 5 pins over 0.32 ns at SS (worst 0.464 ns) in path unit 2, and 3 clock pins at 189 ps
+  against 60 ps at TT on one register leaf, whose flops were moved 14 to 16 um from the leaf buffer when the
+  tree stage's 10,351 hold buffers were legalized;
+- one M4 spacing violation in the partition, where channel memory bank 0 stands on bank 1 with no gap and
+  the wire into bank 0's lowest pin meets bank 1's obstruction;
+- the RTL proof of the partition cannot pair 196 registers, mostly ones that drive a module's output port and
+  two-dimensional arrays (the top's proof passes; equiv and gatesim pass at both levels);
 - the top's power and IR do not run: the locked power limit gives 1.2 mW to the 256x64 table macro, which
-  the layout no longer holds (review case R18), so the per-rail IR sum over both levels is open too.
+  the layout no longer holds (review case R18), so the per-rail IR sum over both levels is open too. A trial
+  of the floorplan's fallback, the 256x64 macro in R0 at the strip's east end with the partition narrowed to
+  189.3 um, routed globally without overflow at 72.5% (floorplan-3).
 
-The project's own checks ran on the same layouts (checks-1): the scan shift simulation through all 16
-chains, the four-state run, the clamp check on the routed top, the UPF name check, flat utilization and the
-SLVT share pass; flat timing shows the same two misses as the levels alone; the clock report misses the
-partition's working targets (110 ps spread, 380 ps latest insertion against 40 and 300) and the 50 ps
-between the strip's port stages and the partition's boundary flops (143 ps).
+The project's own checks ran on the same layouts (checks-2): the scan shift through all 16 chains, the
+four-state run, the clamp check on the routed top, the UPF name check, flat utilization and the SLVT share
+pass; flat timing meets in both modes, and its clock report misses the partition's working targets (106 ps
+spread and 385 ps latest insertion against 40 and 300) and the 50 ps between the strip's port stages and the
+partition's boundary (114 ps).
 
-An ECO stage for the partition (`make eco-pdec_core`) is written but did not complete in this session, and
-is not part of the sign-off chain. The flow's post-tree step now gives each SRAM a clock buffer of its own,
-which the routed partition of signoff-1 predates.
+The ECO stage for the partition (`make eco-pdec_core`) is written but has not completed on a routed
+database, and is not part of the sign-off chain. `make signoff` is written but has not been run from a clean
+checkout end to end: this session's layouts were built by its make targets, the partition at twelve threads
+and the top at eight, from snapshots of the same RTL.
 
-**RTL freeze is not declared.** The ingress miss calls for one more RTL change (a register stage on the
-ingress port signals), after which the RTL is to be frozen. The RTL of these runs is that of commit bd35eec,
-whose one change since the placed runs splits the reliability table into two 128x64 halves (review case R18).
+**RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
+into a register stage (review case R19), which met the ingress budget that signoff-1 missed by 41.6 ps. The
+RTL has not changed since. A later change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
