@@ -87,6 +87,7 @@
   "spec": "doc/plan.rst",
   "model": "model/pdec_model.py",
   "macros": [
+    "fakeram_256x64",
     "fakeregfile_128x64",
     "fakeram7_128x64",
     "pdec_core"

@@ -41,6 +41,7 @@
   "bench": {
     "top": "dory_pdec_tb",
     "files": [
+      "rtl/models/fakeram_256x64.sv",
       "rtl/top/pdec_ahb_slave.sv",
       "rtl/top/pdec_clamps.sv",
       "rtl/top/pdec_desc_queue.sv",

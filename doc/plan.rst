@@ -594,8 +594,8 @@ A = 54 with E = 8,192 the decode is shorter than the stream itself.
 Reliability table
 =================
 
-The table holds Q_0 to Q_1023 of TS 38.212 Table 5.3.1.2-1 in an always-on 256x64 memory, built
-of two single-port 128x64 macros selected by the top address bit, word j holding entries 4j to 4j + 3 in 16-bit fields with bits 9:0 used. The host writes it over
+The table holds Q_0 to Q_1023 of TS 38.212 Table 5.3.1.2-1 in the always-on 256x64 memory, word
+j holding entries 4j to 4j + 3 in 16-bit fields with bits 9:0 used. The host writes it over
 AHB-Lite (TABLE, two entries a word) through a ``clk``-domain write port, and the mask generator
 reads it. The sequence is an outside data set, so it is loaded at run time and is never part of
 the design.
@@ -661,8 +661,7 @@ synthesis.
      - from west to east: ingress stage, AHB-Lite slave and queue, table, power controller and
        clamps, result stage, each under its own ports
    * - reliability table
-     - two 128x64 halves (16.72 x 21.6 um each) in the strip against the north edge, the west
-       half mirrored, pins facing a shared 10.8 um channel
+     - in the strip, rotated R90 (42.0 x 16.72 um) with its pins towards the strip's rows
    * - partition
      - full width under the strip, its signal pins on its north edge
    * - channel memories
@@ -678,14 +677,10 @@ synthesis.
 All 222 ports are on the north edge: ingress at the west end, then AHB-Lite, power, scan and the
 result port at the east end, with ``clk`` near the middle. The partition's signals use M1 to M6
 and its power pins are on M7. The top's signals use M1 to M7 in the strip, and M8 and M9 carry
-only power.
-
-The first layout placed the table as one 256x64 macro rotated R90, because in R0 its 42 um height
-does not fit the strip. Global routing then stopped with DRT-0073 (no access point for
-``rd_out[0]``): rotated, the macro's 24 nm M4 pins lie on its south edge, where neither an M4 wire
-in the preferred direction nor a via can reach them. The planned fallback, R0 at the east end of
-the strip, would have cut 20 um into the partition, which was already routed. The table is
-therefore built of two 128x64 halves, which fit the strip unrotated (run route-1).
+only power. If the rotated table cannot be accessed or gridded cleanly, it stands in R0 at the
+east end of the strip and reaches 20 um into the partition's rectangle. The partition then
+narrows by the table's width plus its halo, which costs about 9.5% of the core, and starts near
+66%.
 
 Clocks and constraints
 ----------------------

@@ -1,7 +1,8 @@
-# die and partition outline from synthesis, derived in doc/physical.rst (Floorplan)
-export TOP_WIDTH = 212.652
-export TOP_HEIGHT = 141.750
-export TOP_CORE_AREA = 0 0 212.652 141.750
-export PARTITION_WIDTH = 212.652
-export PARTITION_HEIGHT = 113.400
-export PARTITION_CORE_AREA = 1.08 1.08 211.572 112.320
+# die and partition outline, written by flow/scripts/die_size.py from both levels' synthesis reports
+# (derived in doc/physical.rst, Floorplan)
+export TOP_WIDTH = 214.650
+export TOP_HEIGHT = 143.100
+export TOP_CORE_AREA = 0 0 214.650 143.100
+export PARTITION_WIDTH = 191.322
+export PARTITION_HEIGHT = 114.480
+export PARTITION_CORE_AREA = 1.08 1.08 190.242 113.400

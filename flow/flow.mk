@@ -4,7 +4,11 @@ FLOW_BUILD = $(PROJECT_DIR)/build/flow
 FLOW_CORES ?= 4
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. DFFHQx4 has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# The platform's *xp* pattern also bars the HB delay cells, which hold repair needs far fewer of than BUFx2,
+# so the other xp cells are named by their drive.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                AOI31xp67_ASAP7* OAI31xp67_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
+                SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=base \

@@ -8,7 +8,7 @@ export TMPDIR=/tmp
 # thread counts of the recorded runs, since the router repeats exactly only at a fixed count
 core_cores=${CORE_CORES:-12}
 top_cores=${TOP_CORES:-8}
-jobs=${JOBS:-8}
+jobs=${JOBS:-6}
 logs=build/signoff-run
 rm -rf "$logs"
 mkdir -p "$logs"

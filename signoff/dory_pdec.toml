@@ -15,6 +15,10 @@ name = "shift"
 sdc = ["constraints/dory_pdec.shift.sdc"]
 
 [[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
@@ -73,8 +77,6 @@ load_ff = 10
 
 # bump feed points on the M9 straps under each 16 um pad, as make ir-floorplan writes them
 [power]
-# the table is built of two 128-word halves, each with half of the table's 1.2 mW
-macro_mw.fakeram7_128x64 = 0.6
 sources.VDD_AON = [["M9", 154.000, 130.000], ["M9", 154.000, 138.000], ["M9", 162.000, 130.000], ["M9", 162.000, 138.000], ["M9", 50.000, 130.000], ["M9", 50.000, 138.000], ["M9", 58.000, 130.000], ["M9", 58.000, 138.000]]
 sources.VSS = [["M9", 126.000, 78.000], ["M9", 126.000, 86.000], ["M9", 134.000, 78.000], ["M9", 134.000, 86.000], ["M9", 174.000, 30.000], ["M9", 174.000, 38.000], ["M9", 182.000, 30.000], ["M9", 182.000, 38.000], ["M9", 30.000, 78.000], ["M9", 30.000, 86.000], ["M9", 38.000, 78.000], ["M9", 38.000, 86.000], ["M9", 78.000, 30.000], ["M9", 78.000, 38.000], ["M9", 86.000, 30.000], ["M9", 86.000, 38.000]]
 sources.VDD_DEC = [["M9", 130.000, 26.000], ["M9", 130.000, 34.000], ["M9", 138.000, 26.000], ["M9", 138.000, 34.000], ["M9", 178.000, 82.000], ["M9", 178.000, 90.000], ["M9", 186.000, 82.000], ["M9", 186.000, 90.000], ["M9", 26.000, 26.000], ["M9", 26.000, 34.000], ["M9", 34.000, 26.000], ["M9", 34.000, 34.000], ["M9", 74.000, 82.000], ["M9", 74.000, 90.000], ["M9", 82.000, 82.000], ["M9", 82.000, 90.000]]

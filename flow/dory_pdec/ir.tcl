@@ -74,7 +74,7 @@ set partition_box [$partition getBBox]
 set partition_area [expr {[$partition_box getDX] * [$partition_box getDY] / double($dbu * $dbu)}]
 set partition_power [expr {1.6e-6 * $partition_area}]
 set_pdnsim_inst_power -inst u_core -power $partition_power
-set table_power [macro_power fakeram7_128x64 0.6e-3]
+set table_power [macro_power fakeram_256x64 1.2e-3]
 set strip_area [expr {($right - $left) * ($top - $bottom) - $partition_area}]
 set logic_power [expr {1.6e-6 * $strip_area - $table_power}]
 set taps [spread_logic_power $logic_power]

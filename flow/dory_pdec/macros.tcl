@@ -14,13 +14,19 @@ $inst setOrient R0
 $inst setLocation 0 0
 $inst setPlacementStatus FIRM
 
-# The table's two halves stand in the strip against the north edge, under the scan group and east of the power
-# controller. The west half is mirrored, so that both halves face their pins into a shared channel.
-set halves [lsort [find_macro_instances fakeram7_128x64 *]]
-if {[llength $halves] != 2} {
-  error "expected two halves of the reliability table, found [llength $halves]"
+# The table stands in R0 against the north-east corner and reaches below the strip, beside the narrowed
+# partition. Its pins face west into the channel between the two. The rotated macro has no pin access (review
+# case R18).
+set table [find_macro_instances fakeram_256x64 *]
+if {[llength $table] != 1} {
+  error "expected one reliability table, found [llength $table]"
 }
-set table_left [expr {$die_left + 0.53 * ($die_right - $die_left)}]
-set table_bottom [expr {$core_top - 21.6 - 0.5}]
-place_macro_on_track [lindex $halves 0] $table_left $table_bottom MY
-place_macro_on_track [lindex $halves 1] [expr {$table_left + 16.72 + 10.8}] $table_bottom R0
+set table_left [expr {$die_right - 0.5 - 16.72}]
+set table_bottom [expr {$core_top - 42.0 - 0.5}]
+place_macro_on_track $table $table_left $table_bottom R0
+
+# nothing of the strip below the table's channel
+set dbu [$block getDbUnitsPerMicron]
+set partition_right [[$inst getBBox] xMax]
+set blockage [odb::dbBlockage_create $block $partition_right 0 \
+  [expr {round($die_right * $dbu)}] [expr {round(($table_bottom - 2.0) * $dbu)}]]

@@ -23,7 +23,7 @@ add_pdn_connect -grid strip -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
 # table
-define_pdn_grid -name table -macro -cells fakeram7_128x64 -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+define_pdn_grid -name table -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_connect -grid table -layers {M4 M6}
 
 # partition

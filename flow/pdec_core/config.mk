@@ -34,5 +34,9 @@ export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
 
+# Five signal pins beside a path memory ended at up to 0.464 ns after extraction at a slew margin of 20 percent
+# (signoff-2).
+export SLEW_MARGIN = 30
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_layers.tcl

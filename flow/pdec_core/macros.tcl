@@ -17,12 +17,13 @@ if {[llength $channel] != 2 || [llength $history] != 1 || [llength $partial] != 
 }
 
 # Channel memories stand at the north-west corner under the ingress stage, mirrored so that their pins face the
-# matcher to the east. Three microns above them are left for the port buffers of llr_data.
+# matcher to the east. Three microns above them are left for the port buffers of llr_data. A gap of four rows
+# between them keeps the lower memory's obstruction off the wire into the upper one's lowest pin.
 set x $core_left
 set y [expr {$core_top - 3.0 - 21.6}]
 foreach name $channel {
   place_macro_on_track $name $x $y MY
-  set y [expr {$y - 21.6}]
+  set y [expr {$y - 21.6 - 1.08}]
 }
 
 # Path memories stand in mirrored pairs along the south edge, pins facing a shared 10.8 um channel, and the

@@ -13,6 +13,8 @@ SITE = 0.054
 PARTITION_MARGIN = 1.08
 TWO_PORT = 8.36 * 33.6
 OTHER_SRAMS = 2 * 16.72 * 21.6 + 16.72 * 42.0
+TABLE_WIDTH = 16.72
+TABLE_CHANNEL = 6.1
 SCAN_GROWTH = {"1": 0.3645 - 0.2916, "2": 0.37908 - 0.30618, "3": 0.39366 - 0.32076}
 
 
@@ -55,10 +57,12 @@ def main():
     print(f"export TOP_WIDTH = {width:.3f}")
     print(f"export TOP_HEIGHT = {height:.3f}")
     print(f"export TOP_CORE_AREA = 0 0 {width:.3f} {height:.3f}")
-    print(f"export PARTITION_WIDTH = {width:.3f}")
+    # the table stands in R0 at the east end and reaches below the strip, so the partition narrows
+    partition_width = math.floor((width - 0.5 - TABLE_WIDTH - TABLE_CHANNEL) / SITE) * SITE
+    print(f"export PARTITION_WIDTH = {partition_width:.3f}")
     print(f"export PARTITION_HEIGHT = {partition_height:.3f}")
     print(f"export PARTITION_CORE_AREA = {PARTITION_MARGIN} {PARTITION_MARGIN} "
-          f"{width - PARTITION_MARGIN:.3f} {partition_height - PARTITION_MARGIN:.3f}")
+          f"{partition_width - PARTITION_MARGIN:.3f} {partition_height - PARTITION_MARGIN:.3f}")
 
 
 main()

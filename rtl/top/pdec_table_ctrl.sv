@@ -179,7 +179,6 @@ module pdec_table_ctrl (
 
   pdec_ram_256x64 u_table (
     .clk   (clk),
-    .rst   (clk_reset),
     .en    (ram_en),
     .we    (ram_we),
     .addr  (ram_addr),

@@ -10,11 +10,12 @@ import odb
 PROJECT = Path(__file__).resolve().parents[2]
 
 FLAT_UTILIZATION = (50.0, 54.0)
-PARTITION_UTILIZATION = (58.0, 64.0)
+PARTITION_UTILIZATION = (64.0, 70.0)
 SLVT_SHARE = 35.0
 MACRO_HALO = 2.0
+TABLE_WIDTH = 16.72
 PARTITION_CHAINS = 14
-PARTITION_PIN_GROUPS = ["llr_", "desc_", "scan_", "core_rst|clk", "tbl_", "res_|core_busy|dec_cycles|uci_reject"]
+PARTITION_PIN_GROUPS = ["llr_", "desc_", "scan_", "core_rst|clk", "res_|core_busy|dec_cycles|uci_reject", "tbl_"]
 TOP_PIN_GROUPS = ["in_", "ahb_|hclk|hresetn", "rst_n|pwr_|clk", "scan_", "res_"]
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_")
 SYNCHRONIZER_FIRST_STAGE = "stage1"
@@ -293,7 +294,7 @@ def main():
         text = stats[0].read_text()
         found = re.search(r"^\s+(\d+)\s+\S+\s+fakeregfile_128x64$", text[text.find("=== design hierarchy ==="):], re.M)
         two_port = int(found.group(1)) if found else 0
-    sram_area = two_port * 8.36 * 33.6 + 4 * 16.72 * 21.6
+    sram_area = two_port * 8.36 * 33.6 + 2 * 16.72 * 21.6 + 16.72 * 42.0
     top_core = [float(value) for value in plan["TOP_CORE_AREA"].split()]
     top_core_area = (top_core[2] - top_core[0]) * (top_core[3] - top_core[1])
     stats = [reports[level] / "synth_stat.txt" for level in ("pdec_core", "dory_pdec")]
@@ -309,8 +310,10 @@ def main():
     width = float(plan["TOP_WIDTH"])
     height = float(plan["TOP_HEIGHT"])
     check(abs(width / height - 1.5) < 0.01, f"die {width} x {height} um, a 3:2 outline")
-    check(abs(float(plan["PARTITION_HEIGHT"]) - 0.8 * height) < 0.3 and float(plan["PARTITION_WIDTH"]) == width,
-          "partition spans the full width and the south four fifths")
+    narrowed = width - TABLE_WIDTH - 0.5 - MACRO_HALO - 2.0
+    check(abs(float(plan["PARTITION_HEIGHT"]) - 0.8 * height) < 0.3
+          and narrowed - 4.0 <= float(plan["PARTITION_WIDTH"]) <= narrowed,
+          "partition spans the south four fifths, narrowed by the table and its channel")
 
     loaded = {}
     if "pdec_core" in args.levels:
@@ -375,11 +378,12 @@ def main():
               and partition[0].getBBox().xMin() == die.xMin() and partition[0].getBBox().yMin() == die.yMin()
               and abs(microns(block, partition[0].getBBox().yMax()) - strip_bottom) < 0.001,
               f"{level}: partition in R0 at the south of the die")
-        table = sorted(macros(block, "fakeram7_128x64"), key=lambda inst: inst.getBBox().xMin())
-        in_strip = all(microns(block, inst.getBBox().yMin()) > strip_bottom for inst in table)
-        facing = [inst.getOrient() for inst in table] == ["MY", "R0"]
-        check(len(table) == 2 and in_strip and facing,
-              f"{level}: table halves in the strip, pins facing a shared channel")
+        table = macros(block, "fakeram_256x64")
+        channel = microns(block, table[0].getBBox().xMin() - partition[0].getBBox().xMax()) if table and partition else 0
+        check(len(table) == 1 and table[0].getOrient() == "R0"
+              and microns(block, table[0].getBBox().xMax()) > width - 1.0
+              and microns(block, table[0].getBBox().yMax()) > height - 1.0 and channel >= 2 * MACRO_HALO,
+              f"{level}: table in R0 at the strip's east end, {channel:.2f} um from the partition")
         for inst in table:
             check_on_track(block, inst, level)
         check_halos(block, level, placed=args.stage >= "3_4")

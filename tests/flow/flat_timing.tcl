@@ -25,7 +25,7 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
 }
-foreach sram {fakeregfile_128x64 fakeram7_128x64} {
+foreach sram {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64} {
   read_liberty $lib_dir/$sram.lib
 }
 

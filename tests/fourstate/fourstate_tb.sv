@@ -285,10 +285,7 @@ module fourstate_tb;
   task automatic check_table(input string where);
     int bad;
     bad = 0;
-    for (int i = 0; i < 128; i++) begin
-      bad += int'(unknown(dut.u_table.u_table.g_half[0].u_mem.mem[i]));
-      bad += int'(unknown(dut.u_table.u_table.g_half[1].u_mem.mem[i]));
-    end
+    for (int i = 0; i < 256; i++) bad += int'(unknown(dut.u_table.u_table.u_mem.mem[i]));
     if (bad != 0) begin
       fail($sformatf("%s: %0d table words unknown", where, bad));
     end

@@ -86,7 +86,7 @@ sed 's/^/  /' "$out/unknown.log"
 # always-on state list, partition and macros left as black boxes
 # shellcheck disable=SC2086
 yosys -q -m slang -l "$out/top_yosys.log" -p "read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top dory_pdec \
-  --blackboxed-module pdec_core --blackboxed-module fakeram7_128x64 \
+  --blackboxed-module pdec_core --blackboxed-module fakeram_256x64 --blackboxed-module fakeram7_128x64 \
   --blackboxed-module fakeregfile_128x64 tests/bench/kit_cells.sv rtl/models/*.sv $files; \
   hierarchy -top dory_pdec; proc; opt_clean; write_json $out/top.json" > /dev/null 2>&1 || {
   summary "FAIL always-on elaboration, see $out/top_yosys.log"
@@ -96,7 +96,7 @@ yosys -q -m slang -l "$out/top_yosys.log" -p "read_slang -D SYNTHESIS --compat=v
 # generic synthesis of the same top, FSM encoding kept, to show that every flop it keeps is watched
 # shellcheck disable=SC2086
 yosys -q -m slang -l "$out/synth_yosys.log" -p "read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top dory_pdec \
-  --blackboxed-module pdec_core --blackboxed-module fakeram7_128x64 \
+  --blackboxed-module pdec_core --blackboxed-module fakeram_256x64 --blackboxed-module fakeram7_128x64 \
   --blackboxed-module fakeregfile_128x64 --blackboxed-module ICGx1_ASAP7_75t_R --blackboxed-module AND2x2_ASAP7_75t_R \
   tests/bench/kit_cells.sv rtl/models/*.sv $files; synth -flatten -nofsm -top dory_pdec; write_json $out/synth.json" > /dev/null 2>&1 || {
   summary "FAIL always-on synthesis, see $out/synth_yosys.log"
@@ -108,7 +108,7 @@ sed 's/^/  /' "$out/cover.log"
 
 # shellcheck disable=SC2086
 iverilog -g2012 -I "$out" -o "$out/sim.vvp" -s fourstate_tb tests/fourstate/fourstate_tb.sv \
-  tests/bench/kit_cells.sv rtl/models/fakeram7_128x64.sv $top "$out/pdec_core_sim.v" > "$out/build.log" 2>&1 || {
+  tests/bench/kit_cells.sv rtl/models/fakeram_256x64.sv $top "$out/pdec_core_sim.v" > "$out/build.log" 2>&1 || {
   grep -v 'sorry: constant selects' "$out/build.log" | head -20
   summary "FAIL build, see $out/build.log"
   exit 1

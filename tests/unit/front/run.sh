@@ -15,7 +15,7 @@ if [ ! -f "$vectors/table.hex" ]; then
 fi
 
 rtl=$root/rtl
-models="$rtl/models/fakeram7_128x64.sv $rtl/models/fakeregfile_128x64.sv"
+models="$rtl/models/fakeram7_128x64.sv $rtl/models/fakeram_256x64.sv $rtl/models/fakeregfile_128x64.sv"
 libs="$rtl/lib/pdec_ram_128x64.sv $rtl/lib/pdec_ram_256x64.sv $rtl/lib/pdec_regfile_128x64.sv"
 gates="$rtl/lib/pdec_clock_gate.sv $root/tests/bench/kit_cells.sv"
 
