@@ -52,5 +52,5 @@ ci:
 	bash tests/ci.sh
 
 # every level from the checkout to GDS, sign-off at each, and the project's own checks; takes hours
-signoff:
+signoff: vectors
 	bash flow/signoff.sh
