@@ -143,9 +143,12 @@ from the first routing of the top and R19 from its first sign-off.
      - high
      - The table as one 256x64 macro fits the strip only rotated R90, and there its M4 pins have no
        access point (DRT-0073 at the top's global routing).
-     - The table is two 128x64 halves in R0 and MY, pins facing a shared channel, with the bank of
-       the last read selecting the output.
-     - floorplan check, the top's routing; benches ``regs`` and ``workload``, four-state run
+     - The table stands in R0 at the strip's east end and reaches below the strip, with the
+       partition narrowed by the table and a 6.1 um channel. Two 128x64 halves in the strip were
+       built first (route-1, route-2), but the specification's power limits name the 256x64 macro,
+       and sign-off's power and IR checks stop on a layout without it (signoff-2).
+     - floorplan check, the top's routing and sign-off power and IR; benches ``regs`` and
+       ``workload``, four-state run
    * - R19
      - high
      - ``in_valid`` and ``in_first`` pass the ingress acceptance logic before their first register, and

@@ -38,31 +38,35 @@ of five-row steps, so that both the partition and the strip end on a row boundar
      - Value
      - Source
    * - partition cells with scan flops
-     - 11,808 um2
-     - synth-4, 93,572 cells, 9,076 flops
+     - 11,990 um2
+     - route-2, 95,439 cells, 9,081 flops
    * - top cells with scan flops
-     - 569 um2
-     - synth-4, 4,112 cells, 746 flops
+     - 661 um2
+     - route-2, 4,765 cells, 837 flops
    * - SRAMs (six 8.36 x 33.6, two 16.72 x 21.6, one 16.72 x 42.0)
      - 3,110 um2
      - kit LEF
    * - core at 52 percent
-     - 29,783 um2
+     - 30,310 um2
      -
    * - die and top core
-     - 212.652 x 141.75 um
-     - 30,143 um2, flat utilization 51.4 percent
-   * - partition (south four fifths, full width)
-     - 212.652 x 113.40 um
+     - 214.65 x 143.10 um
+     - 30,717 um2, flat utilization 51.3 percent
+   * - partition (south four fifths, west of the table)
+     - 191.322 x 114.48 um
      - its core 1.08 um inside its edges
    * - always-on strip (north fifth)
-     - 212.652 x 28.35 um
+     - 214.65 x 28.62 um
      -
+   * - table and its channel (east end)
+     - 23.328 um wide
+     - 0.5 um to the die's edge, 16.72 um of macro, 6.1 um of channel
 
-The partition starts at (11,808 + 2,408) / 23,415 um2 = 60.7 percent of its own core, and its placement
+The partition starts at (11,990 + 2,408) / 21,247 um2 = 67.8 percent of its own core, and its placement
 density target is 0.68. ``flow/scripts/die_size.py`` prints the outline from the two synthesis reports, and
 ``flow/floorplan.mk`` holds it. The floorplan check fails when a later synthesis moves the flat figure out of
-50 to 54 percent or the partition's figure out of 58 to 64 percent, and the outline is then redrawn.
+50 to 54 percent or the partition's figure out of 64 to 70 percent, and the outline is then redrawn. The
+partition's range was 58 to 64 percent at full width, and moved with the table's fallback.
 
 The first synthesis, at a list of eight paths, gave 188,407 cells against the plan's estimate of 50,000. At the
 accepted list of four the partition holds four path memories, so the block has nine SRAMs, and both levels come
@@ -92,27 +96,29 @@ evenly over its share of the edge.
      - 0.49 to 0.51
      - ``rst_n``, ``pwr_req``, ``clk``, ``pwr_good``, ``pwr_ack``
    * - scan
-     - 0.53 to 0.76
+     - 0.53 to 0.68
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
    * - result
-     - 0.78 to 0.99
+     - 0.70 to 0.88
      - ``res_ready``, ``res_valid``, ``res_data``, ``res_last``, ``res_crc_ok``
 
 ``clk`` is at the middle of the edge and ``hclk`` at the middle of its group, so that both trees start close
-to their loads. The reliability table's two 128x64 halves stand against the north edge under the scan group,
-the west half mirrored, so that the pins of both face a shared 10.8 um channel between them. The rows between
-the table and the partition hold the table controller and the partition's table port. The power controller and
-the clamps lie under the power group, west of the table, which keeps ``clk`` in the middle while the port groups
-keep the order of the requirements. After global placement each clamp is moved straight above the partition
+to their loads. The reliability table (``fakeram_256x64``) stands in R0 against the north-east corner, 0.5 um
+from both edges, and reaches 14 um below the strip. Its pins, on its west edge, face a 6.1 um channel between
+the table and the partition, and the rows of that channel below the strip carry a placement blockage, so that
+the strip's logic stays in the strip. The table controller and the partition's table port lie west of the
+table. The power controller and the clamps lie under the power group, which keeps ``clk`` in the middle.
+After global placement each clamp is moved straight above the partition
 pin that it clamps, and the detailed placer takes it to the nearest free site, because the nets from the
-partition's outputs to the clamps carry no buffer. The halves' first pins are on the M5 tracks in x and the M4 tracks in y.
+partition's outputs to the clamps carry no buffer. The table's first pin is on the M5 tracks in x and the M4
+tracks in y.
 
 Partition
 ---------
 
 The partition's signal pins are all on its north edge on M5, under the strip logic at their other end:
-ingress beats at the west end, then descriptors, scan, ``clk`` and ``core_rst`` in the middle under the top's
-``clk`` pin, the table port under the table, and the result and status outputs at the east end. Its supply
+ingress beats at the west end, then descriptors, scan, ``clk`` and ``core_rst`` under the top's ``clk`` pin,
+the result and status outputs, and the table port at the east end next to the table's channel. Its supply
 pins are its M7 straps.
 
 .. list-table::
@@ -125,7 +131,7 @@ pins are its M7 straps.
    * - channel memories (two ``fakeram7_128x64``)
      - MY
      - stacked at the north-west corner under the ingress stage, 3 um below the core's top for the port
-       buffers, pins facing the matcher to the east
+       buffers and 1.08 um apart, pins facing the matcher to the east
    * - path memories (one ``fakeregfile_128x64`` for each path, four at ``LIST_SIZE`` = 4)
      - MY, R0
      - a row along the south edge in mirrored pairs, each pair's pins facing a shared 10.8 um channel, pairs
@@ -344,7 +350,10 @@ The tree builder runs from each clock port with ``BUFx12`` buffers, and its wire
 instead of the platform's average layer. SRAM clock pins leave their nets while the tree is built, so that the
 builder does not give them a macro tree of their own, and each joins afterwards the leaf net of the nearest
 register behind the same port or clock gate. Once the tree exists the constraints are read again, so that the
-port budgets count from the mean arrival at the registers, and setup and hold are repaired. The top's tree
+port budgets count from the mean arrival at the registers, and setup and hold are repaired. Hold repair may
+use the kit's HB delay cells, which the platform's list of barred cells otherwise takes out with the other xp
+cells. With ``BUFx2`` alone it placed 10,351 buffers at the partition's tree stage (route-2), mostly on SRAM
+inputs, and their legalization moved flops away from their leaf buffers. The top's tree
 needs the partition's views from its own tree's database, because before that tree the partition's clock port
 carries the load of all its registers.
 

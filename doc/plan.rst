@@ -621,10 +621,11 @@ taken as a flat figure over both levels, the core is 20,260 um2, and a 3:2 outli
 174 x 116 um. The strip is the north fifth of the die (174 x 23.2 um) and the partition the
 south four fifths (174 x 92.8 um).
 
-The outline was redrawn from the first synthesis at a list of 4: 94,588 partition cells and 4,112
-top cells, with scan flops 12,466 um2, and 3,110 um2 of SRAM need 29,954 um2 at 52%, which gives a die
-of 212.65 x 141.75 um, a strip of 212.65 x 28.35 um and a partition of 212.65 x 113.4 um. The
-derivation and the partition's own starting figure are in the physical design document.
+The outline was redrawn from the synthesis of route-2 at a list of 4: 95,439 partition cells and
+4,765 top cells, with scan flops 12,651 um2, and 3,110 um2 of SRAM need 30,310 um2 at 52%, which
+gives a die of 214.65 x 143.1 um, a strip of 214.65 x 28.62 um and a partition of 191.32 x
+114.48 um beside the table. The derivation and the partition's own starting figure are in the
+physical design document.
 
 .. list-table::
    :header-rows: 1
@@ -658,12 +659,14 @@ synthesis.
    * - Region or macro
      - Placement
    * - strip
-     - from west to east: ingress stage, AHB-Lite slave and queue, table, power controller and
-       clamps, result stage, each under its own ports
+     - from west to east: ingress stage, AHB-Lite slave and queue, power controller and clamps,
+       result stage, table controller, each under its own ports
    * - reliability table
-     - in the strip, rotated R90 (42.0 x 16.72 um) with its pins towards the strip's rows
+     - in R0 (16.72 x 42.0 um) against the north-east corner, reaching about 14 um below the
+       strip, its pins facing west into a 6.1 um channel beside the partition
    * - partition
-     - full width under the strip, its signal pins on its north edge
+     - under the strip from the west edge to the table's channel, its signal pins on its north
+       edge
    * - channel memories
      - north-west of the partition, beside the matcher and under the ingress stage
    * - path memories
@@ -675,12 +678,17 @@ synthesis.
      - centre of the partition, above the path memory row
 
 All 222 ports are on the north edge: ingress at the west end, then AHB-Lite, power, scan and the
-result port at the east end, with ``clk`` near the middle. The partition's signals use M1 to M6
-and its power pins are on M7. The top's signals use M1 to M7 in the strip, and M8 and M9 carry
-only power. If the rotated table cannot be accessed or gridded cleanly, it stands in R0 at the
-east end of the strip and reaches 20 um into the partition's rectangle. The partition then
-narrows by the table's width plus its halo, which costs about 9.5% of the core, and starts near
-66%.
+result port, which ends west of the table, with ``clk`` near the middle. The partition's signals
+use M1 to M6 and its power pins are on M7. The top's signals use M1 to M7 in the strip, and M8
+and M9 carry only power.
+
+The first plan placed the table rotated R90 inside the strip. Rotated, its 24 nm M4 pins lie on
+its south edge, where neither an M4 wire in the preferred direction nor a via reaches them
+(DRT-0073 at the top's global routing). Two 128x64 halves then stood in the strip unrotated, but
+the specification's power limits name the 256x64 macro, so the table now follows the floorplan's
+fallback: R0 at the east end, with the partition narrowed by the table's width, the die's margin
+and the channel (23.3 um). The part of the top's core under the table's channel is kept free of
+cells. The narrowed partition starts near 68%.
 
 Clocks and constraints
 ----------------------

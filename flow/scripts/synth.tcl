@@ -2,6 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# arrays and register copies
+# Arrays are mapped to flops element by element before memory_share and opt_mem_widen can regroup their
+# words, so that the flops carry the RTL's element names. Flops are kept, because opt_merge would fold a
+# register into its twin, and the proof against the RTL pairs registers one to one.
+memory_collect
+memory_map
+setattr -set keep 1 t:\$*dff*
+
 # clock gates
 # The wrapper is kept whole, so that every gate keeps the instance name that the scan and clock scripts
 # look for. Yosys infers no gates of its own: a gate with its test enable tied off would stop shift.
@@ -24,6 +32,12 @@ synth -flatten -run coarse:fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
+
+# unloaded flops
+setattr -unset keep t:\$_*DFF*
+opt_clean
+setattr -set keep 1 t:\$_*DFF*
+
 # flops take the names of the registers they hold, for the proof against the RTL
 yosys rename -wire {t:$_*DFF*}
 opt -purge
