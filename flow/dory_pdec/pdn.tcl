@@ -1,3 +1,22 @@
+# The rows under the table's channel east of the partition carry only a placement blockage, so they and their
+# taps are removed, and the grid draws no rails there.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$area xMin] && [$box xMax] <= [$area xMax] && [$box yMax] <= [$area yMax]} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= [$area xMin] && [$box yMax] <= [$area yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # supplies
 add_global_connection -net VDD_AON -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
