@@ -52,7 +52,7 @@ eco-pdec_core: final-pdec_core
 	mkdir -p $(CORE_ECO)
 	cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_ECO)/
 	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SPEF=$(CORE_RESULTS)/6_final.spef
+	  ECO_SPEF=$(CORE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=60
 	$(ORFS_CORE) FLOW_VARIANT=eco do-6_report
 	$(ORFS_CORE) FLOW_VARIANT=eco gds
 

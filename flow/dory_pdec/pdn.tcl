@@ -1,5 +1,5 @@
 # The rows under the table's channel east of the partition carry only a placement blockage, so they and their
-# taps are removed, and the grid draws no rails there.
+# taps and end caps are removed, and the grid draws no rails there.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   set area [$blockage getBBox]
@@ -11,7 +11,7 @@ foreach blockage [$block getBlockages] {
   }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" && [$box xMin] >= [$area xMin] && [$box yMax] <= [$area yMax]} {
+    if {![[$inst getMaster] isBlock] && [$box xMin] >= [$area xMin] && [$box yMax] <= [$area yMax]} {
       odb::dbInst_destroy $inst
     }
   }

@@ -19,10 +19,9 @@ proc clock_source {iterm} {
   return ""
 }
 
-# An SRAM's clock pins get a BUFx12 of their own beside the SRAM, fed from the net that feeds the register leaf
-# buffer nearest to it, so that they arrive with the leaf's registers without loading a leaf net with 25 fF a pin
-# and a long wire.
-proc buffer_sram_clock {iterms leaf_net} {
+# A group of clock pins gets a BUFx12 of its own beside them, fed from the net that feeds their leaf buffer, so
+# that they arrive with the leaf's other pins without a long leaf wire.
+proc buffer_clock_pins {iterms leaf_net name} {
   set block [ord::get_db_block]
   set leaf_driver ""
   foreach candidate [$leaf_net getITerms] {
@@ -38,20 +37,29 @@ proc buffer_sram_clock {iterms leaf_net} {
     return ""
   }
   set parent [[$leaf_driver findITerm A] getNet]
-  set sram [[lindex $iterms 0] getInst]
-  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9_]} [$sram getName] _]"
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
+    set box [$iterm getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
   }
-  set box [[lindex $iterms 0] getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# An SRAM's clock pins get a buffer of their own beside the SRAM, so that they do not load a leaf net with 25 fF a
+# pin and a long wire.
+proc buffer_sram_clock {iterms leaf_net} {
+  set sram [[lindex $iterms 0] getInst]
+  return [buffer_clock_pins $iterms $leaf_net "clkbuf_sram_[regsub -all {[^A-Za-z0-9_]} [$sram getName] _]"]
 }

@@ -41,6 +41,34 @@ dict for {key iterms} $sram_pins {
 }
 puts "eco: [dict size $sram_pins] SRAMs given a clock buffer of their own"
 
+# Register clock pins over the slew limit, where the leaf wire was routed the long way round a memory, get a
+# buffer of their own beside them.
+set slow_pins [dict create]
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne "" && [get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      dict lappend slow_pins [$net getName] $iterm
+    }
+  }
+}
+set count 0
+dict for {leaf_name iterms} $slow_pins {
+  set leaf_net [$block findNet $leaf_name]
+  lappend clock_touched $leaf_net
+  set buffer [buffer_clock_pins $iterms $leaf_net "clkbuf_eco_[incr count]"]
+  if {$buffer ne ""} {
+    lappend clock_touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+  }
+}
+puts "eco: [dict size $slow_pins] leaf nets with clock pins over $::env(ECO_CLOCK_SLEW) ps split"
+
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
