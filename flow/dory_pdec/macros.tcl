@@ -25,8 +25,9 @@ set table_left [expr {$die_right - 0.5 - 16.72}]
 set table_bottom [expr {$core_top - 42.0 - 0.5}]
 place_macro_on_track $table $table_left $table_bottom R0
 
-# nothing of the strip below the table's channel
+# nothing of the strip below the table's channel, up to a row edge
 set dbu [$block getDbUnitsPerMicron]
 set partition_right [[$inst getBBox] xMax]
+set channel_bottom [expr {floor(($table_bottom - 2.0) / 0.27) * 0.27}]
 set blockage [odb::dbBlockage_create $block $partition_right 0 \
-  [expr {round($die_right * $dbu)}] [expr {round(($table_bottom - 2.0) * $dbu)}]]
+  [expr {round($die_right * $dbu)}] [expr {round($channel_bottom * $dbu)}]]
