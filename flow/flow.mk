@@ -46,21 +46,24 @@ final-pdec_core: route-pdec_core
 	$(ORFS_CORE) finish
 
 # The last violations are repaired by an ECO on the routed database, in a variant of its own, which then
-# takes the flow's final report and GDS. It is not yet part of the sign-off chain.
-CORE_ECO = $(FLOW_BUILD)/pdec_core/results/asap7/pdec_core/eco
+# takes the flow's final report and GDS. Its database is the partition's final one: the views, the top and
+# sign-off read it. It runs again only when the base variant's layout is newer.
+CORE_FINAL = $(FLOW_BUILD)/pdec_core/results/asap7/pdec_core/eco
 eco-pdec_core: final-pdec_core
-	mkdir -p $(CORE_ECO)
-	cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_ECO)/
-	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SPEF=$(CORE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=60
-	$(ORFS_CORE) FLOW_VARIANT=eco do-6_report
-	$(ORFS_CORE) FLOW_VARIANT=eco gds
+	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_final.gds ]; then \
+	  mkdir -p $(CORE_FINAL) && \
+	  cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_FINAL)/ && \
+	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_SPEF=$(CORE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=60 && \
+	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \
+	  $(ORFS_CORE) FLOW_VARIANT=eco do-gds; \
+	fi
 
 # The top reads the partition as a macro. Each corner's view is written in a session of its own, because a
 # session with both corners loaded gives the fast view the slow clock-to-output.
 VIEW_STAGE ?= 6_final
-VIEW_TARGET = $(if $(filter 6_final,$(VIEW_STAGE)),final-pdec_core,$(if $(filter 4_cts,$(VIEW_STAGE)),cts-pdec_core,place-pdec_core))
-VIEW_VARIANT = base
+VIEW_TARGET = $(if $(filter 6_final,$(VIEW_STAGE)),eco-pdec_core,$(if $(filter 4_cts,$(VIEW_STAGE)),cts-pdec_core,place-pdec_core))
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_STAGE)),eco,base)
 views-pdec_core: $(VIEW_TARGET)
 	$(ORFS_CORE) FLOW_VARIANT=$(VIEW_VARIANT) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl \
 	  RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(CORE_VIEWS)
@@ -104,9 +107,9 @@ handoff: views-dory_pdec
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/dory_pdec.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/dory_pdec.spef
 	cp $(TOP_VIEWS)/dory_pdec.lef $(TOP_VIEWS)/dory_pdec_*.lib $(HANDOFF)/
-	cp $(CORE_RESULTS)/6_final.gds $(HANDOFF)/pdec_core.gds
-	cp $(CORE_RESULTS)/6_final.v $(HANDOFF)/pdec_core.v
-	cp $(CORE_RESULTS)/6_final.spef $(HANDOFF)/pdec_core.spef
+	cp $(CORE_FINAL)/6_final.gds $(HANDOFF)/pdec_core.gds
+	cp $(CORE_FINAL)/6_final.v $(HANDOFF)/pdec_core.v
+	cp $(CORE_FINAL)/6_final.spef $(HANDOFF)/pdec_core.spef
 	cp $(CORE_VIEWS)/pdec_core.lef $(CORE_VIEWS)/pdec_core_*.lib $(HANDOFF)/
 	cp $(PROJECT_DIR)/constraints/dory_pdec.func.sdc $(PROJECT_DIR)/constraints/dory_pdec.shift.sdc $(HANDOFF)/
 	cp $(PROJECT_DIR)/power/dory_pdec.upf $(HANDOFF)/

@@ -24,16 +24,17 @@ step() {
   fi
 }
 
-# signoff's verdict is its last line; only SIGNOFF PASS counts as a pass here
+# signoff's verdict is its last line; only SIGNOFF PASS counts as a pass here. The run records its figures in
+# runs/signoff.csv, which is committed with the layouts' records.
 sign() {
   local name
   name=$(basename "$1" .toml)
-  signoff run "$1" -j "$jobs" || return 1
+  signoff run "$1" -j "$jobs" --record || return 1
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
     "build/signoff/$name/report.json"
 }
 
-core=build/flow/pdec_core/results/asap7/pdec_core/base
+core=build/flow/pdec_core/results/asap7/pdec_core/eco
 top=build/flow/dory_pdec/results/asap7/dory_pdec/base
 
 # partition, then its sign-off beside the top's flow

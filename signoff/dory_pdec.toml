@@ -29,7 +29,7 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "pdec_core"
 lef = "build/flow/pdec_core/views/pdec_core.lef"
-gds = "build/flow/pdec_core/results/asap7/pdec_core/base/6_final.gds"
+gds = "build/flow/pdec_core/results/asap7/pdec_core/eco/6_final.gds"
 lib = { slow = "build/flow/pdec_core/views/pdec_core_slow.lib", typical = "build/flow/pdec_core/views/pdec_core_typ.lib", fast = "build/flow/pdec_core/views/pdec_core_fast.lib" }
 report = "build/signoff/pdec_core/report.json"
 

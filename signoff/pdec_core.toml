@@ -3,8 +3,8 @@ design = "designs/pdec_core.json"
 
 [files]
 synth = "build/flow/pdec_core/results/asap7/pdec_core/base/1_2_yosys.v"
-odb = "build/flow/pdec_core/results/asap7/pdec_core/base/6_final.odb"
-gds = "build/flow/pdec_core/results/asap7/pdec_core/base/6_final.gds"
+odb = "build/flow/pdec_core/results/asap7/pdec_core/eco/6_final.odb"
+gds = "build/flow/pdec_core/results/asap7/pdec_core/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -15,7 +15,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000
 # table and partition
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/pdec_core/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_VIEWS)/pdec_core.lef
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/pdec_core/results/asap7/pdec_core/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/pdec_core/results/asap7/pdec_core/eco/6_final.gds
 TABLE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(PARTITION_VIEWS)/pdec_core_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(PARTITION_VIEWS)/pdec_core_fast.lib

@@ -49,7 +49,7 @@ foreach net [$block getNets] {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || [[$iterm getInst] getMaster] isBlock]} {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

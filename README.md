@@ -67,8 +67,12 @@ checkout end to end: this session's layouts were built by its make targets, the 
 and the top at eight, from snapshots of the same RTL.
 
 **RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
-into a register stage (review case R19), which met the ingress budget that signoff-1 missed by 41.6 ps. The
-RTL has not changed since. A later change needs a reason from a report, a review or a failing test.
+into a register stage (review case R19), which met the ingress budget that signoff-1 missed by 41.6 ps. One
+change came after the freeze, at commit ea26b1a, for a reason from sign-off's report: the top's power check of
+signoff-2 stopped because the specification's power limits name the table macro `fakeram_256x64`, which the
+two 128x64 halves of review case R18 had replaced. The table wrapper instantiates the 256x64 macro again, and
+the table stands in R0 at the strip's east end, which is the floorplan's documented fallback. Nothing else in
+the RTL changed. A later change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
