@@ -8,7 +8,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Bumps on a 50 um pitch with 16 um pads. The strip's row runs 8 um below the north edge with one VDD_AON bump
 # for each 100 um of its length, evenly spaced, which on a 174 um strip puts two of them a quarter of the length
-# from the ends. Over the partition VDD_DEC and VSS alternate on a grid centred on the die, its first row 50 um
+# from the ends, and a VSS bump halfway between each two of them. Over the partition VDD_DEC and VSS alternate on a grid centred on the die, its first row 50 um
 # below the strip's.
 lassign [ord::get_die_area] left bottom right top
 set strip_row [expr {$top - 8}]
@@ -16,6 +16,9 @@ set count [expr {max(2, round(($right - $left) / 100.0))}]
 set bumps {}
 for {set i 0} {$i < $count} {incr i} {
   dict lappend bumps VDD_AON [list [expr {$left + ($i + 0.5) * ($right - $left) / $count}] $strip_row]
+}
+for {set i 1} {$i < $count} {incr i} {
+  dict lappend bumps VSS [list [expr {$left + $i * ($right - $left) / $count}] $strip_row]
 }
 set middle [expr {($left + $right) / 2}]
 set first_column [expr {$middle + 25 - 50 * floor(($middle + 25 - $left - 8) / 50)}]

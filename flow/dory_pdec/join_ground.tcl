@@ -37,6 +37,37 @@ if {$joined == 0} {
 }
 puts "pdn: $joined VSS straps joined across the partition's edge"
 
+# The same holds on M8 at the partition's east edge, where the strip's grid continues beside the partition and
+# under the table. Joined there, the table's ground reaches the partition's VSS bumps too.
+set m8 [[ord::get_db_tech] findLayer M8]
+set east [[[$block findInst u_core] getBBox] xMax]
+set west_of {}
+set east_of {}
+foreach strap [$ground getSWires] {
+  foreach box [$strap getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m8} {
+      continue
+    }
+    set y [$box yMin]
+    if {[$box xMax] <= $east} {
+      if {![dict exists $west_of $y] || [$box xMax] > [[dict get $west_of $y] xMax]} {
+        dict set west_of $y $box
+      }
+    } elseif {[$box xMin] >= $east - 1 && (![dict exists $east_of $y] || [$box xMin] < [[dict get $east_of $y] xMin])} {
+      dict set east_of $y $box
+    }
+  }
+}
+set joined_east 0
+dict for {y left} $west_of {
+  if {[dict exists $east_of $y]} {
+    set right [dict get $east_of $y]
+    odb::dbSBox_create $wire $m8 [$left xMax] [$left yMin] [$right xMin] [$left yMax] STRIPE
+    incr joined_east
+  }
+}
+puts "pdn: $joined_east VSS straps joined across the partition's east edge"
+
 # The partition's rail gets block pins on its M9 straps, as the strip grid's rails do, so that the abstract and
 # the GDS carry all three supplies.
 set rail [$block findNet VDD_DEC]

@@ -32,7 +32,7 @@ add_pdn_stripe -grid strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid strip -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0 -nets {VDD_AON VSS}
 add_pdn_stripe -grid strip -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0 -nets {VDD_AON VSS}
 add_pdn_stripe -grid strip -layer M7 -width 0.544 -pitch 8.64 -offset 1.0 -nets {VDD_AON VSS}
-add_pdn_stripe -grid strip -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDD_AON VSS}
+add_pdn_stripe -grid strip -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0 -nets {VDD_AON VSS}
 add_pdn_stripe -grid strip -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDD_AON VSS}
 add_pdn_connect -grid strip -layers {M1 M2}
 add_pdn_connect -grid strip -layers {M2 M5}
@@ -42,12 +42,17 @@ add_pdn_connect -grid strip -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid strip -layers {M8 M9} -cut_pitch 0.114
 
 # table
+# The table's M4 rails meet the strip's M6 straps only where they overlap, so M5 straps over the table join
+# every rail to them. They stay 2 um clear of the pin edge on the west.
 define_pdn_grid -name table -macro -cells fakeram_256x64 -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_stripe -grid table -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 2.0 -nets {VDD_AON VSS}
+add_pdn_connect -grid table -layers {M4 M5}
+add_pdn_connect -grid table -layers {M5 M6}
 add_pdn_connect -grid table -layers {M4 M6}
 
 # partition
 define_pdn_grid -name partition -macro -instances u_core -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDD_DEC VSS}
+add_pdn_stripe -grid partition -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0 -nets {VDD_DEC VSS}
 add_pdn_stripe -grid partition -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0 -nets {VDD_DEC VSS}
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
