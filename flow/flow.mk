@@ -47,7 +47,9 @@ final-pdec_core: route-pdec_core
 
 # The last violations are repaired by an ECO on the routed database, in a variant of its own, which then
 # takes the flow's final report and GDS. Its database is the partition's final one: the views, the top and
-# sign-off read it. It runs again only when the base variant's layout is newer.
+# sign-off read it. It runs again only when the base variant's layout is newer. Its via cells take the
+# partition's name, because the top's GDS merge would otherwise add them to its own vias of the same name
+# (21,936 M5.AUX.3 markers in the first top with the narrowed partition).
 CORE_FINAL = $(FLOW_BUILD)/pdec_core/results/asap7/pdec_core/eco
 eco-pdec_core: final-pdec_core
 	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_final.gds ]; then \
@@ -56,7 +58,8 @@ eco-pdec_core: final-pdec_core
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_SPEF=$(CORE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=60 && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \
-	  $(ORFS_CORE) FLOW_VARIANT=eco do-gds; \
+	  $(ORFS_CORE) FLOW_VARIANT=eco do-gds && \
+	  klayout -zz -r $(FLOW_DIR)/scripts/gds_prefix.py -rd gds=$(CORE_FINAL)/6_final.gds -rd prefix=pdec_core_; \
 	fi
 
 # The top reads the partition as a macro. Each corner's view is written in a session of its own, because a
