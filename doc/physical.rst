@@ -236,7 +236,7 @@ Power grid
    * - M8
      - horizontal
      -
-     - 1.6 um, a pair every 8 um
+     - 2.0 um, a pair every 8 um
    * - M9
      - vertical
      -
@@ -245,7 +245,10 @@ Power grid
 The stock ASAP7 grid ends on M6. M8 and M9 carry nothing but supply, so each net covers a fifth of both
 layers. Over the partition they carry VDD_DEC and VSS and land on the partition's M7 pins, and over the strip
 VDD_AON and VSS. VSS is one piece of metal: each M9 VSS strap of the partition is carried across the edge to
-the strip's strap above it. The partition's M5 straps are twice the stock width, because the SRAMs draw their
+the strip's strap above it, and each M8 VSS strap across the partition's east edge to the strip grid's strap
+beside it, which also lets the table's ground reach the partition's VSS bumps. M8 is at its maximum width of
+2.0 um. The table's M4 rails meet the strip's M6 straps only where the two overlap, so a grid of its own puts
+0.12 um M5 straps over it every 1.08 um, starting 2 um from its pin edge, and joins them to both. The partition's M5 straps are twice the stock width, because the SRAMs draw their
 current through them. Vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um and those
 between M8 and M9 one of 0.114 um, which the kit's spacing rules need. The SRAMs' supply rails are M4
 shapes 96 nm tall, and the grid generator draws each M4 to M5 via over them with a bottom enclosure of the
@@ -256,7 +259,7 @@ Bumps
 -----
 
 Bumps are on a 50 um pitch with 16 um pads. The strip's row runs 8 um below the north edge with one VDD_AON
-bump for each 100 um of its length, evenly spaced. Over the partition VDD_DEC and VSS alternate on a grid
+bump for each 100 um of its length, evenly spaced, and a VSS bump halfway between each two. Over the partition VDD_DEC and VSS alternate on a grid
 centred on the die, its first row 50 um below the strip's. Each pad feeds the grid at the crossings of its
 net's M8 and M9 straps under it. ``make ir-floorplan`` writes these feed points for the sign-off
 configuration's power sources.
@@ -307,8 +310,15 @@ power is assumed and the SRAMs' views are typical only.
 
 The partition's worst nodes are the SRAMs' pins, which draw five times the average density. With the stock
 0.12 um M5 straps its drop was 0.26 percent, so the wider straps leave 0.11 percent of the share free. On this
-die the strip's row has two VDD_AON bumps, a quarter of its length from each end, and the partition four
-VDD_DEC and four VSS bumps in two rows.
+die the strip's row has two VDD_AON bumps, a quarter of its length from each end, a VSS bump between them, and
+the partition four VDD_DEC and four VSS bumps in two rows. The table figures above are from the full-width
+partition with the table's two halves in the middle of the strip.
+
+With the table at the strip's east end, 45 um from the nearer VDD_AON bump, the first top (signoff-3) dropped
+2.78 percent on VDD_AON and 3.29 percent on VSS at the table, against 2.1. The floorplan estimate of the same
+grid gave 2.91 and 3.33 percent. The table's M5 grid took VDD_AON to 1.89 and VSS to 2.59 percent, the VSS bump
+in the strip VSS to 2.30, the 2.0 um M8 straps both to 1.63 and 2.01, and the M8 VSS joins at the partition's
+east edge VSS to 1.47 percent (floorplan estimates of the trial top, floorplan-4).
 
 Scan
 ====

@@ -175,7 +175,7 @@ def through_buffers(net, pin_name):
         name = iterm.getMTerm().getName()
         if name == pin_name and SCAN_FLOP.match(inst.getMaster().getName()):
             reached.append(iterm)
-        elif inst.getMaster().getName().startswith("BUF") and name == "A":
+        elif inst.getMaster().getName().startswith(("BUF", "HB")) and name == "A":
             output = inst.findITerm("Y").getNet()
             if output:
                 reached += through_buffers(output, pin_name)
@@ -187,7 +187,7 @@ def reaches_port(net, port):
         return True
     for iterm in net.getITerms():
         inst = iterm.getInst()
-        if inst.getMaster().getName().startswith(("BUF", "AND2", "OR2")) and iterm.isInputSignal():
+        if inst.getMaster().getName().startswith(("BUF", "HB", "AND2", "OR2")) and iterm.isInputSignal():
             output = inst.findITerm("Y").getNet()
             if output and reaches_port(output, port):
                 return True
