@@ -382,10 +382,14 @@ Flow
      - outline, pins, SRAMs, scan flops, taps and grid
    * - ``place-pdec_core``, ``place-dory_pdec``
      - scan chains, placement and repair
+   * - ``eco-pdec_core``
+     - the partition's final database: an ECO on the routed one that gives register clock pins over 60 ps of
+       slew a leaf buffer of their own, repairs slew, capacitance, setup and hold against the extracted
+       parasitics, routes again the nets it touched and their neighbours' and prefixes the via cells of its GDS
    * - ``views-pdec_core``
      - the partition's LEF and one Liberty view for each of the slow, typical and fast corners, each written in
-       a session of its own, from the database of ``VIEW_STAGE`` (3_place by default; 4_cts before the top's
-       clock tree, which must see the partition's own tree on its clock port)
+       a session of its own, from the database of ``VIEW_STAGE`` (the ECO's final database by default; 4_cts
+       before the top's clock tree, which must see the partition's own tree on its clock port)
    * - ``ir-floorplan``
      - static drop of both floorplan grids and the bumps' feed points
    * - ``ci-place``
@@ -397,6 +401,7 @@ Flow
        ``CHECK_STAGE=3_place CHECK_LEVELS="pdec_core dory_pdec"`` checks both placed levels
 
 A run uses four threads unless ``FLOW_CORES`` gives another count. ``make signoff`` builds the partition with
-twelve and the top with eight, the counts of route-2, since the router repeats exactly only at a fixed count.
+twelve and the top with eight, the counts of route-2 and route-3, since the router repeats exactly only at a
+fixed count. The ECO runs at the count it is given (four in route-3).
 The RTL is read from ``rtl/files.f``, or from every file under ``rtl/`` but the
 SRAM models while that list does not exist, and ``RTL_ROOT`` points the flow at a copy of the checkout.
