@@ -58,6 +58,7 @@ eco-pdec_core: final-pdec_core
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_SPEF=$(CORE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=60 && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \
+	  cp $(CORE_FINAL)/6_1_fill.sdc $(CORE_FINAL)/6_final.sdc && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-gds && \
 	  klayout -zz -r $(FLOW_DIR)/scripts/gds_prefix.py -rd gds=$(CORE_FINAL)/6_final.gds -rd prefix=pdec_core_; \
 	fi
