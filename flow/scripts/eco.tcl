@@ -16,6 +16,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Global routing follows every change from here, the new clock nets too. Started after them, it left the net of
+# the ECO's clock buffer without guides, and the router left it open (signoff-3).
+global_route -start_incremental
+
 # SRAM clock pins that hang on a register leaf net move behind a buffer of their own
 source $::env(PROJECT_DIR)/flow/scripts/clock_util.tcl
 set sram_pins [dict create]
@@ -36,7 +40,7 @@ dict for {key iterms} $sram_pins {
   lappend clock_touched $leaf_net
   set buffer [buffer_sram_clock $iterms $leaf_net]
   if {$buffer ne ""} {
-    lappend clock_touched [[$buffer findITerm A] getNet]
+    lappend clock_touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
   }
 }
 puts "eco: [dict size $sram_pins] SRAMs given a clock buffer of their own"
@@ -69,7 +73,6 @@ dict for {leaf_name iterms} $slow_pins {
 }
 puts "eco: [dict size $slow_pins] leaf nets with clock pins over $::env(ECO_CLOCK_SLEW) ps split"
 
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
