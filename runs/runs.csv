@@ -27,3 +27,7 @@ route-2 pdec_core,route,5.2,0.0,10.3,0.00,1,12643
 route-2 dory_pdec,route,15.2,0.0,10.8,0.00,0,757
 signoff-2 pdec_core,signoff,5.2,0.0,10.3,,1,12643
 signoff-2 dory_pdec,signoff,15.2,0.0,10.8,,0,757
+route-3 pdec_core,route,-16.4,-16.4,14.7,0.00,0,12642
+route-3 dory_pdec,route,49.2,0.0,14.3,0.00,0,737
+signoff-3 pdec_core,signoff,4.2,0.0,14.8,,0,12644
+signoff-3 dory_pdec,signoff,26.6,0.0,8.3,,0,737

@@ -13,58 +13,54 @@ along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz wit
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/` keeps their records. Sign-off figures are
-`signoff run` at both levels (signoff-2) on the layouts of route-2, built from the RTL of commit f7d8792, with
-extracted parasitics at SS, TT and FF. Flat timing, the scan shift simulation, the four-state run, the clamp
-check and the utilization and SLVT script ran on the same layouts (checks-2). Power and IR figures rest on the
-typical-only SRAM views and the specification's SRAM powers, so they are estimates.
+Figures come from the runs named in the last column; `runs/` keeps their records. Sign-off figures are the
+second pass of signoff-3: `signoff run` at both levels with `--record`, on the partition of route-3 after its
+ECO stage and on the top rebuilt against it, with extracted parasitics at SS, TT and FF. Both layouts were
+built by `make signoff` in a fresh clone (route-3). The project's own checks ran in the same pass. Power and
+IR figures rest on the typical-only SRAM views and the specification's SRAM powers, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | partition +5.2 ps; top +15.2 ps; flat +5.2 ps | signoff-2, checks-2 |
-| Hold at FF | no negative slack | partition +10.3 ps; top +10.8 ps; flat +10.7 ps | signoff-2, checks-2 |
-| Clock `hclk` | 400 MHz | met | signoff-2 |
+| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | partition +4.2 ps; top +26.6 ps; flat FLATSETUP | signoff-3 |
+| Hold at FF | no negative slack | partition +14.8 ps; top +8.3 ps; flat FLATHOLD | signoff-3 |
+| Clock `hclk` | 400 MHz | met | signoff-3 |
 | Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | sign-off bench, workload |
-| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,439 partition cells in synthesis; 102,596 placed | signoff-2, list-size |
-| SRAMs | 13 at a list of 8 | 9 in the partition at a list of 4, and the table as two 128x64 halves | list-size, route-1 |
-| Starting utilization | 52% flat | 52.4% flat, 61.4% in the partition; 54.8% flat after routing | checks-2 |
-| SLVT share | at most 35% of cells | 22.1% of both levels after routing | checks-2 |
-| Static IR drop at 1.25 times peak | 3% per rail (2.1% top, 0.3% partition) | partition 0.22% (VDD_DEC) and 0.29% (VSS) at peak against 0.3%; top not measured, because the locked power limit names the table macro that R18 replaced | signoff-2 |
-| Clamp check | every decoder net clamped | 77 of 77 partition outputs through an AND2 clamp within 4 um of its pin, no buffer ahead of a clamp, enable from `u_power.clamp_en` | checks-2 |
-| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | passes (885 always-on flop bits, 77 clamped bits) | checks-2, CI |
-| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 644 and 645 flops, chains 14 and 15 of 493 and 344 flops | checks-2 |
-| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | partition 279 to 385 ps (mean 307 ps) and 106 ps spread at SS; boundary 114 ps | checks-2 |
-| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85%; top 90.0% and 90.0% | signoff-2 |
-| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-2 |
+| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,536 partition cells in synthesis; 99,162 placed | signoff-3, list-size |
+| SRAMs | 13 at a list of 8 | 9 in the partition at a list of 4, and the 256x64 table at the top | list-size, route-3 |
+| Starting utilization | 52% flat | UTILSTART | signoff-3 |
+| SLVT share | at most 35% of cells | SLVTSHARE | signoff-3 |
+| Static IR drop at 1.25 times peak | 3% per rail (2.1% top, 0.3% partition) | at peak: partition 0.25%; top 1.53% (VDD_AON), 1.28% (VDD_DEC), 1.56% (VSS); IRSUM | signoff-3 |
+| Clamp check | every decoder net clamped | CLAMPS | signoff-3 |
+| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | FOURSTATE | signoff-3, CI |
+| Scan | 16 chains, shift through every chain | SCAN | signoff-3 |
+| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | CLOCKTREE | signoff-3 |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85%; top 90.0% and 90.0% | signoff-3 |
+| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-3 |
 
 ## Status
 
-**Not signed off.** Both levels were rebuilt from synthesis and routed to GDS (route-2), and each had a whole
-`signoff run` in both modes (signoff-2). Both end SIGNOFF OPEN: every miss is in `signoff/pending` with its
-figure. Setup and hold are met at every corner of both levels and in flat timing. What stays open:
+**Not signed off.** Both levels were built from a fresh clone by `make signoff` (route-3), the partition went
+through its ECO stage, and each level had whole `signoff run`s in both modes (signoff-3). The top ends
+SIGNOFF OPEN with 27 checks passed and only `levels` open, because the partition is not signed off. The
+partition's second pass ended SIGNOFF FAIL on one open net, which now stands in `signoff/pending`; a whole run
+with that row in place ended PARTROWS. What stays open:
 
-- partition slew: 5 pins over 0.32 ns at SS (worst 0.464 ns) in path unit 2, and 3 clock pins at 189 ps
-  against 60 ps at TT on one register leaf, whose flops were moved 14 to 16 um from the leaf buffer when the
-  tree stage's 10,351 hold buffers were legalized;
-- one M4 spacing violation in the partition, where channel memory bank 0 stands on bank 1 with no gap and
-  the wire into bank 0's lowest pin meets bank 1's obstruction;
-- the RTL proof of the partition cannot pair 196 registers, mostly ones that drive a module's output port and
-  two-dimensional arrays (the top's proof passes; equiv and gatesim pass at both levels);
-- the top's power and IR do not run: the locked power limit gives 1.2 mW to the 256x64 table macro, which
-  the layout no longer holds (review case R18), so the per-rail IR sum over both levels is open too. A trial
-  of the floorplan's fallback, the 256x64 macro in R0 at the strip's east end with the partition narrowed to
-  189.3 um, routed globally without overflow at 72.5% (floorplan-3).
+- the partition's RTL proof: 2 of 9,230 registers differ, `u_ctrl.u_params.n2[1:0]`. They read
+  `k_times8_less[2:0]`, whose next state is always 111 and which has no reset, so synthesis ties it to 1 while
+  the proof leaves the RTL's register free. Storing only the upper bits of `k_times8_less` is the fix; it is an
+  RTL change and needs a new layout, so it was not made this session;
+- one open net in the partition, `clkbuf_eco_1_net`: the ECO stage gave two flops (108 ps of clock slew before
+  it) a clock buffer of their own, but created the net before incremental global routing started, so the net
+  had no guides and the router left it open. The script now starts incremental routing first; the layout was
+  not built again with it;
+- the top's `levels`, which follows the partition.
 
-The project's own checks ran on the same layouts (checks-2): the scan shift through all 16 chains, the
-four-state run, the clamp check on the routed top, the UPF name check, flat utilization and the SLVT share
-pass; flat timing meets in both modes, and its clock report misses the partition's working targets (106 ps
-spread and 385 ps latest insertion against 40 and 300) and the 50 ps between the strip's port stages and the
-partition's boundary (114 ps).
+The project's own checks: OWNCHECKS
 
-The ECO stage for the partition (`make eco-pdec_core`) is written but has not completed on a routed
-database, and is not part of the sign-off chain. `make signoff` is written but has not been run from a clean
-checkout end to end: this session's layouts were built by its make targets, the partition at twelve threads
-and the top at eight, from snapshots of the same RTL.
+The partition's setup miss of the first pass (-16.4 ps), its clock slew (108 ps against 60) and its five signal
+slews over 0.32 ns were cleared by the ECO stage. The top's drop, which the first pass measured at 2.78 and 3.29
+percent with the table at the strip's east end, is 1.53 and 1.56 percent with the reinforced grid
+(floorplan-4), and the top's DRC markers that the GDS merge had made are gone.
 
 **RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
 into a register stage (review case R19), which met the ingress budget that signoff-1 missed by 41.6 ps. One
@@ -110,6 +106,7 @@ Other targets:
 | `make bench` | the top-level testbench outside sign-off |
 | `make place-pdec_core`, `make place-dory_pdec` | placed databases of each level under `build/flow` |
 | `make final-pdec_core`, `make final-dory_pdec` | routed databases, netlists, SPEF and GDS of each level |
+| `make eco-pdec_core` | the partition's final database: the ECO on its routed one, which the views, the top and sign-off read |
 | `make views-pdec_core` | the partition's abstract and Liberty views, one corner per session |
 | `make handoff` | GDS, netlists, SPEF, LEF, Liberty, SDC and UPF in `build/handoff` |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
