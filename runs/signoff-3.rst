@@ -53,3 +53,89 @@ matcher, with 132 ps of skew between the strip's port stage and the partition's 
 The partition's flops spread over 118 ps at SS (target 40). The IR sum missed on both of the top's rails. The
 utilization script failed to trace the partition's chains, since it followed scan paths through BUF cells only
 and the hold repair now uses HB cells; it follows both now.
+
+Second pass
+-----------
+
+The partition's views were written from the ECO's database, the top was built again from synthesis with the
+reinforced grid (hold buffers 589 at the tree and 10 after global routing, router violations 2,364, 256, 140, 1,
+0), and both levels were signed off with ``--record``.
+
+.. code-block:: text
+
+   pass  flow-pdec_core          230 s
+   fail  signoff-pdec_core      1500 s  SIGNOFF FAIL pdec_core: 22 passed; failed: routing, lvs, parasitics;
+                                        open: rtl
+   pass  flow-dory_pdec         1277 s
+   fail  signoff-dory_pdec      1244 s  SIGNOFF OPEN dory_pdec: 27 passed; open: levels
+   pass  scan-pdec_core, scan-dory_pdec, fourstate, clamps, upf, utilization, ir
+   fail  flat-timing
+   9 passed, 3 failed
+
+The partition's three failures are one net. The ECO created the net of its new clock buffer before incremental
+global routing started, so global routing never saw it, and the router left it open:
+
+.. code-block:: text
+
+   fail opens: 1 of 99130 signal nets open: clkbuf_eco_1_net (u_decoder/g_path[2].u_path/crossbar[42]$_DFF_P_/CLK
+        on M1 at 43.983 7.162 um does not reach u_decoder/g_path[0].u_path/crossbar[51]$_DFF_P_/CLK)
+
+The ECO script now starts incremental routing before it adds any buffer. The layout was not built again with
+it. With rows for the open net in ``signoff/pending``, a whole run of the same layout, without ``--record``
+and in a folder of its own, ended ``SIGNOFF OPEN pdec_core (not signed off): 23 passed; open: rtl, routing,
+lvs, parasitics``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff-2
+     - signoff-3, first pass
+     - signoff-3, second pass
+   * - partition setup at SS, hold at FF
+     - +5.2 ps, +10.3 ps
+     - -16.4 ps, +14.7 ps
+     - +4.2 ps, +14.8 ps
+   * - partition clock slew at TT
+     - 189 ps
+     - 108 ps
+     - 37 ps
+   * - partition pins over 0.32 ns at SS
+     - 5
+     - 5
+     - none
+   * - partition RTL proof
+     - 196 registers without a partner
+     - 2 registers differ
+     - 2 registers differ
+   * - top setup at SS, hold at FF
+     - +15.2 ps, +10.8 ps
+     - +49.2 ps, +14.3 ps
+     - +26.6 ps, +8.3 ps
+   * - top drop VDD_AON, VDD_DEC, VSS
+     - not run
+     - 2.78%, passed, 3.29%
+     - 1.53%, 1.28%, 1.56%
+   * - top DRC in the sampled windows
+     - none
+     - 21,936 markers of M5.AUX.3
+     - none
+   * - top power (workload, TT)
+     - not run
+     - 63.0 mW
+     - 63.0 mW
+   * - flat setup at SS, hold at FF
+     - +5.2 ps, +10.7 ps
+     - -32.4 ps, +14.3 ps
+     - +0.9 ps, +8.3 ps
+   * - IR summed over both levels at 1.25 times peak
+     - not run
+     - VSS 4.43%, VDD_AON 3.48%
+     - VDD_DEC 1.86%, VSS 2.26%, VDD_AON 1.92%
+
+The project's own checks in the second pass: every scan chain shifts (14 partition chains of 652 flops, the
+top's of 493 and 346), the four-state run and the clamp and UPF checks pass, flat utilization is 51.2 percent
+at the start (67.5 in the partition) and 53.7 after routing, and SLVT cells are 23.5 percent of both levels.
+Flat timing meets, but finds the open net without parasitics and misses its clock targets (spread 118 ps
+against 40, insertion to 388 ps against 300, boundary skew 142 ps against 50), which no change of this
+session addressed.

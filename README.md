@@ -21,19 +21,19 @@ IR figures rest on the typical-only SRAM views and the specification's SRAM powe
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | partition +4.2 ps; top +26.6 ps; flat FLATSETUP | signoff-3 |
-| Hold at FF | no negative slack | partition +14.8 ps; top +8.3 ps; flat FLATHOLD | signoff-3 |
+| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | partition +4.2 ps; top +26.6 ps; flat +0.9 ps | signoff-3 |
+| Hold at FF | no negative slack | partition +14.8 ps; top +8.3 ps; flat +8.3 ps | signoff-3 |
 | Clock `hclk` | 400 MHz | met | signoff-3 |
 | Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | sign-off bench, workload |
 | Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,536 partition cells in synthesis; 99,162 placed | signoff-3, list-size |
 | SRAMs | 13 at a list of 8 | 9 in the partition at a list of 4, and the 256x64 table at the top | list-size, route-3 |
-| Starting utilization | 52% flat | UTILSTART | signoff-3 |
-| SLVT share | at most 35% of cells | SLVTSHARE | signoff-3 |
-| Static IR drop at 1.25 times peak | 3% per rail (2.1% top, 0.3% partition) | at peak: partition 0.25%; top 1.53% (VDD_AON), 1.28% (VDD_DEC), 1.56% (VSS); IRSUM | signoff-3 |
-| Clamp check | every decoder net clamped | CLAMPS | signoff-3 |
-| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | FOURSTATE | signoff-3, CI |
-| Scan | 16 chains, shift through every chain | SCAN | signoff-3 |
-| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | CLOCKTREE | signoff-3 |
+| Starting utilization | 52% flat | 51.2% flat, 67.5% in the partition; 53.7% flat after routing | signoff-3 |
+| SLVT share | at most 35% of cells | 23.5% of both levels after routing (partition 24.1%, top 12.6%) | signoff-3 |
+| Static IR drop at 1.25 times peak | 3% per rail (2.1% top, 0.3% partition) | at peak: partition 0.25%; top 1.53% (VDD_AON), 1.28% (VDD_DEC), 1.56% (VSS); summed over both levels at 1.25 times peak: VDD_DEC 1.86%, VSS 2.26%, VDD_AON 1.92% against 3% | signoff-3 |
+| Clamp check | every decoder net clamped | 77 of 77 partition outputs through an AND2 clamp, no buffer ahead of a clamp, enable from `u_power.clamp_en` | signoff-3 |
+| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | passes (884 always-on flop bits, 77 clamped bits) | signoff-3, CI |
+| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, chains 14 and 15 of 493 and 346 flops | signoff-3 |
+| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | partition 270 to 388 ps (mean 308 ps) and 118 ps spread at SS; boundary 142 ps | signoff-3 |
 | Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85%; top 90.0% and 90.0% | signoff-3 |
 | Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-3 |
 
@@ -43,7 +43,10 @@ IR figures rest on the typical-only SRAM views and the specification's SRAM powe
 through its ECO stage, and each level had whole `signoff run`s in both modes (signoff-3). The top ends
 SIGNOFF OPEN with 27 checks passed and only `levels` open, because the partition is not signed off. The
 partition's second pass ended SIGNOFF FAIL on one open net, which now stands in `signoff/pending`; a whole run
-with that row in place ended PARTROWS. What stays open:
+with that row in place (without `--record`, in a folder of its own) ended SIGNOFF OPEN (23 passed; open: rtl,
+routing, lvs, parasitics). The ECO stage joined the chain after the first pass had started, so it was run once
+by hand with its recipe's commands on that pass's layout; the second `make signoff` then found it up to date.
+What stays open:
 
 - the partition's RTL proof: 2 of 9,230 registers differ, `u_ctrl.u_params.n2[1:0]`. They read
   `k_times8_less[2:0]`, whose next state is always 111 and which has no reset, so synthesis ties it to 1 while
@@ -55,7 +58,11 @@ with that row in place ended PARTROWS. What stays open:
   not built again with it;
 - the top's `levels`, which follows the partition.
 
-The project's own checks: OWNCHECKS
+The project's own checks: the scan shift through all 16 chains, the four-state run, the clamp check on the routed top,
+the UPF name check, flat utilization, the SLVT share and the per-rail IR sum pass. Flat timing meets in both
+modes (setup +0.9 ps at SS), but finds the open ECO net without parasitics and misses its clock targets: the
+partition's flops spread over 118 ps at SS against 40, its insertion reaches 388 ps against 300, and the strip's
+port stages stand 142 ps from the partition's boundary flops against 50.
 
 The partition's setup miss of the first pass (-16.4 ps), its clock slew (108 ps against 60) and its five signal
 slews over 0.32 ns were cleared by the ECO stage. The top's drop, which the first pass measured at 2.78 and 3.29
