@@ -3,8 +3,9 @@ signoff-3: route-3 from a clean checkout, with the ECO stage
 
 ``make signoff`` ran twice in one fresh clone. The first pass, at commit da86939 with an empty build folder,
 built both levels (route-3) and ran ``signoff run`` at each level and the project's own checks. Its findings
-changed the flow, and the second pass, at commit 342885c in the same clone, took the partition's ECO and a
-rebuilt top through sign-off again, with ``--record``.
+changed the flow, and the second pass, started at commit 342885c in the same clone, took the partition's ECO
+and a rebuilt top through sign-off again, with ``--record``. The clone took two more commits while that pass
+ran, which changed only the ECO script (not run again) and the rows in ``signoff/pending``.
 
 First pass
 ----------
