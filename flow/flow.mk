@@ -87,7 +87,7 @@ place-dory_pdec: floorplan-dory_pdec
 	$(ORFS_TOP) place
 
 cts-dory_pdec: place-dory_pdec
-	$(ORFS_TOP) cts
+	$(ORFS_TOP) cts PARTITION_TREE=_tree
 
 route-dory_pdec: cts-dory_pdec
 	$(ORFS_TOP) route

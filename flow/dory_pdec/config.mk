@@ -17,8 +17,11 @@ PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow/pdec_core/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PARTITION_VIEWS)/pdec_core.lef
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/pdec_core/results/asap7/pdec_core/eco/6_final.gds
 TABLE_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(PARTITION_VIEWS)/pdec_core_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(PARTITION_VIEWS)/pdec_core_fast.lib
+# The clock tree stage reads the views' tree copies (PARTITION_TREE=_tree), whose clock insertion is that of the
+# partition's port-facing registers; every other stage reads the views themselves.
+PARTITION_TREE ?=
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TABLE_LIB) $(PARTITION_VIEWS)/pdec_core_slow$(PARTITION_TREE).lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TABLE_LIB) $(PARTITION_VIEWS)/pdec_core_fast$(PARTITION_TREE).lib
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TABLE_LIB) $(PARTITION_VIEWS)/pdec_core_typ.lib
 
 # The partition's SRAM views serve synthesis only, where they let the blackboxed partition elaborate.

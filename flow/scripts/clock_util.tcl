@@ -63,3 +63,31 @@ proc buffer_sram_clock {iterms leaf_net} {
   set sram [[lindex $iterms 0] getInst]
   return [buffer_clock_pins $iterms $leaf_net "clkbuf_sram_[regsub -all {[^A-Za-z0-9_]} [$sram getName] _]"]
 }
+
+# The registers that face the level's ports: those that capture from a data input and those that launch toward
+# an output. Resets, scan and the clocks reach every register and are left out. Returns a dict keyed by cell name.
+proc port_stage_cells {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {![string match scan_* $name] && ![string match *rst* $name] && $name ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set outputs [lsearch -all -inline -not -glob [all_outputs] scan_*]
+  set cells [dict create]
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin is_port]} continue
+    dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  return $cells
+}

@@ -34,30 +34,9 @@ foreach inst [get_cells -hierarchical *] {
     dict lappend groups gates [arrival [get_pins [get_full_name $inst]/CLK]]
   }
 }
-# Resets and scan reach every register, so they are left out of the port stages.
-set port_cells [dict create]
+source $::env(PROJECT_DIR)/flow/scripts/clock_util.tcl
+set port_cells [port_stage_cells]
 set partition_cells [dict create]
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set inputs {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {![string match scan_* $name] && ![string match *rst* $name] && $name ni $clock_ports} {
-    lappend inputs $port
-  }
-}
-set outputs [lsearch -all -inline -not -glob [all_outputs] scan_*]
-foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-  dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-}
-foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-  if {[get_property $pin is_port]} continue
-  dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-}
 # at the top, the port stages toward the partition
 set partition [get_cells -quiet u_core]
 if {[llength $partition]} {
