@@ -368,6 +368,13 @@ inputs, and their legalization moved flops away from their leaf buffers. The top
 needs the partition's views from its own tree's database, because before that tree the partition's clock port
 carries the load of all its registers.
 
+The tree builder balances the partition's clock pin by the insertion delay of its view, the mean of the rise
+and fall ``max_clock_tree_path``, which ``write_timing_model`` sets to the latest register's arrival. That put
+the strip's port stages about 60 ps after the partition's port-facing registers (cts-top-2). ``views-pdec_core``
+therefore writes beside each view a copy for the top's clock tree alone, ``pdec_core_CORNER_tree.lib``, whose
+``max_clock_tree_path`` is the mean rising arrival of the partition's port-facing registers, and only the top's
+clock-tree stage reads it (``PARTITION_TREE=_tree``). The copies are build files, not part of the hand-off.
+
 Flow
 ====
 
@@ -389,7 +396,7 @@ Flow
        parasitics, routes again the nets it touched and their neighbours' and prefixes the via cells of its GDS
    * - ``views-pdec_core``
      - the partition's LEF and one Liberty view for each of the slow, typical and fast corners, each written in
-       a session of its own, from the database of ``VIEW_STAGE`` (the ECO's final database by default; 4_cts
+       a session of its own with its copy for the top's clock tree, from the database of ``VIEW_STAGE`` (the ECO's final database by default; 4_cts
        before the top's clock tree, which must see the partition's own tree on its clock port)
    * - ``ir-floorplan``
      - static drop of both floorplan grids and the bumps' feed points

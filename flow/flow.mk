@@ -46,7 +46,8 @@ final-pdec_core: route-pdec_core
 	$(ORFS_CORE) finish
 
 # The last violations are repaired by an ECO on the routed database, in a variant of its own, which then
-# takes the flow's final report and GDS. Its database is the partition's final one: the views, the top and
+# takes the flow's final report and GDS. Its detailed routing runs in sessions of its own, at most three, each
+# from the ECO's globally routed database: after DRT-1231 the next one first unroutes the named cells' nets. Its database is the partition's final one: the views, the top and
 # sign-off read it. It runs again only when the base variant's layout is newer. Its via cells take the
 # partition's name, because the top's GDS merge would otherwise add them to its own vias of the same name
 # (21,936 M5.AUX.3 markers in the first top with the narrowed partition).
@@ -55,8 +56,18 @@ eco-pdec_core: final-pdec_core
 	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_final.gds ]; then \
 	  mkdir -p $(CORE_FINAL) && \
 	  cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_FINAL)/ && \
+	  rm -f $(CORE_FINAL)/eco_free_cells.txt && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    ECO_SPEF=$(CORE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=60 && \
+	  for attempt in 1 2 3; do \
+	    if $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl \
+	         RUN_LOG_NAME_STEM=eco_route_$$attempt ECO_FREE_CELLS=$(CORE_FINAL)/eco_free_cells.txt; then \
+	      break; \
+	    fi; \
+	    if [ $$attempt = 3 ] || ! grep -q DRT-1231 $(FLOW_BUILD)/pdec_core/logs/asap7/pdec_core/eco/eco_route_$$attempt.log; then \
+	      exit 1; \
+	    fi; \
+	  done && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \
 	  cp $(CORE_FINAL)/6_1_fill.sdc $(CORE_FINAL)/6_final.sdc && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-gds && \

@@ -1,6 +1,6 @@
 # Metal and placement ECO on a routed level: repairs slew, capacitance, setup and hold against the extracted
-# parasitics, then reroutes only the nets whose pins changed. Reads and writes the flow's 6_1_fill stage of the
-# ECO variant, which make seeds from the base variant.
+# parasitics, then routes globally only the nets whose pins changed. Reads the flow's 6_1_fill stage of the ECO
+# variant, which make seeds from the base variant, and writes 6_1_eco_grt for eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
@@ -149,49 +149,17 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
+
+# The detailed router computes each pin's access points anew for the new placement, and a guide that global
+# routing drew to an older access point can leave a pin in a routing window that holds none of its access
+# points (DRT-1231). Access points are computed here first, so that global routing draws to the same ones.
+pin_access
 global_route -end_incremental
 report_worst_slack -max
 report_worst_slack -min
 
-# The router can stop on a pin of an untouched cell that lost its access (DRT-1231, signoff-4, on the SE pin
-# of a flop). The nets of every cell it names lose their wires, and the router runs again, three times at most.
-set log_path $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  set log_start [file size $log_path]
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set log [open $log_path]
-  seek $log $log_start
-  set text [read $log]
-  close $log
-  set freed 0
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
-    }
-  }
-  if {$freed == 0} {
-    error $message
-  }
-  puts "eco: routing again after DRT-1231, $freed nets freed"
-}
-source $::env(PROJECT_DIR)/flow/scripts/route_check.tcl
-check_routed_nets
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Detailed routing runs in a session of its own (eco_route.tcl), which the flow can start again from this
+# database: a second detailed_route in one session after DRT-1231 left 5,293 violations that it never repaired
+# (signoff-5's first ECO).
+orfs_write_db $::env(RESULTS_DIR)/6_1_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_eco_grt.sdc
