@@ -393,7 +393,10 @@ Flow
    * - ``eco-pdec_core``
      - the partition's final database: an ECO on the routed one that gives register clock pins over 60 ps of
        slew a leaf buffer of their own, repairs slew, capacitance, setup and hold against the extracted
-       parasitics, routes again the nets it touched and their neighbours' and prefixes the via cells of its GDS
+       parasitics, routes again the nets it touched and their neighbours' and prefixes the via cells of its GDS.
+       Access points are computed before global routing draws the changed nets, detailed routing runs in a
+       session of its own that starts again from the globally routed database after DRT-1231 (at most three
+       times), and the stage fails on a net left unrouted or a violation left after the router's last pass
    * - ``views-pdec_core``
      - the partition's LEF and one Liberty view for each of the slow, typical and fast corners, each written in
        a session of its own with its copy for the top's clock tree, from the database of ``VIEW_STAGE`` (the ECO's final database by default; 4_cts
