@@ -97,7 +97,8 @@ from the first routing of the top and R19 from its first sign-off.
      - The tree builder runs from the partition's pin with M5 clock wires and BUFx12, ``clk`` sits
        near the middle of the edge, and 50 ps of skew between the levels is checked by flat timing.
      - flat timing and its clock report (``tests/flow/flat_timing.sh``); 143 ps across the boundary in
-       signoff-1, a listed miss
+       signoff-1 and 142 ps in signoff-3, a listed miss. The top's tree now balances the partition's clock
+       pin to its port-facing registers (cts-top-2: about 36 ps estimated at SS at the tree stage)
    * - R12
      - medium
      - One VDD_AON bump for a 174 um strip reads 3.1 to 4.8% of drop against 2.4%.

@@ -506,9 +506,10 @@ below were open on signoff-3 or are outside every check that was run.
   have. The SoC must replace that call with its own reference to the mean clock arrival.
 - The read-back in ``make handoff`` checks names, directions and supply layers. It does not compare the
   abstract's geometry with the GDS.
-- The sign-off configuration's bump feed points were drawn for the 214.65 x 143.1 um die, and some lie
-  above the new north edge. ``make ir-floorplan`` has written the new ones, which the configuration must
-  take before the top's sign-off run.
+- On the placed netlists of both levels (scan inserted, no delays) the gate-level four-state run reads the
+  top's ``scan_out`` unknown in functional mode: the chains end on flops without reset, and the clamps on
+  the partition's scan outputs open with the others. A user who needs known scan outputs in functional mode
+  must gate them with ``scan_mode`` in the SoC; the block does not.
 - Scan shift was simulated without delays and without capture, and shift hold rests on timing in the shift
   mode. No ATPG was run.
 - ASAP7 has no antenna rules, so antennas were not checked.

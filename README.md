@@ -48,8 +48,17 @@ no violation (route-4) but stopped in the partition's ECO stage on DRT-1231, a f
 an access point, so no final partition, no top and no project check was built or run. Sign-off of the
 partition's routed base layout, outside the recorded run, passed every check with something to judge except
 `electrical` (19 signal slews) and `clocks` (2 clock pins at 96 ps), which are what the ECO stage repairs; its
-`rtl` proof now pairs every register, and setup at SS is +35.0 ps, hold +33.8 ps at SS and +13.0 ps at FF. The
-ECO stage now retries after DRT-1231 with the named cells' nets unrouted; that retry has not been run.
+`rtl` proof pairs every register, and setup at SS is +35.0 ps, hold +33.8 ps at SS and +13.0 ps at FF.
+
+signoff-5 (runs/signoff-5.rst) continues in signoff-4's folder from its routed base layout. Its first ECO
+attempt routed again in the same session after DRT-1231 and was left with 5,293 violations that no pass
+repaired. The ECO stage now computes access points before global routing, routes in sessions of its own that
+restart from the globally routed database after DRT-1231, and fails on violations left after the last pass;
+its second attempt was still routing when this was written. Two changes for the top came out of a trial top on
+the base layout's views: its clock tree balances the partition's clock pin to the partition's port-facing
+registers, not to its latest register (cts-top-2: estimated boundary skew at SS about 36 ps, against about 83
+with the views), and the strip's M5 straps beside the partition's north-edge pins are cut back, which left 27
+spacing violations unrepaired on the new outline.
 
 The signoff-3 layout: both levels were built from a fresh clone by `make signoff` (route-3), the partition went
 through its ECO stage, and each level had whole `signoff run`s in both modes (signoff-3). The top ends
