@@ -79,3 +79,30 @@ run C (375 ps). Run C was adopted since its target is the one the boundary needs
 the 50 ps target at SS, against about 83 ps for the views. The first attempt at run B wrote the fall arrival
 from the clock's falling edge (920.6 ps) and was stopped; the script now counts arrivals from the clock
 port's own.
+
+Routing the trial top
+---------------------
+
+Run C's top was then routed (four threads). Its router stopped at 27 violations that ten further passes did not
+change, all ``Metal Spacing`` on M5 between a net into one of the partition's north-edge pins and VSS, at
+y = 113.507 to 113.560 um:
+
+.. code-block:: text
+
+   pdn: 0 strap pieces at the partition's edge removed or trimmed (0, 0)
+   [INFO DRT-0199]   Number of violations = 27.
+   srcs: net:core_tbl_rd_addr\[2\] net:VSS  bbox = (152.3520, 113.5070) - (152.3760, 113.5600) on Layer M5
+
+On the new outline the strip's first row starts at the partition's edge (113.4 um), so the edge script, which
+cuts the strip's M5 straps back to the first row, found nothing to cut, and the straps ended 0.16 um above the
+edge on their via to the M6 strap there, beside the router's M5 wires into the pins. The script now makes each
+M5 strap piece within 0.5 um of such a pin start 1.08 um above the edge and removes its vias below that height;
+the M6 strap at the edge stays joined to the other M5 straps and to M7. Routed again from the same global
+route (three threads):
+
+.. code-block:: text
+
+   pdn: 71 M5 strap pieces beside the partition's pins start 1.08 um above its edge, 71 vias below that removed
+   0th 2035, 1st 229, 2nd 130, 3rd 1, 4th 1, 5th 0 violations
+
+The top's timing, drop and the rest were not judged on this trial; signoff-5 builds the top anew.
