@@ -55,6 +55,27 @@ Changes to the ECO stage (commit 717c9b3)
 Second ECO attempt
 ------------------
 
-To be completed from the run under way: the router's first pass in its own session found no DRT-1231 and
-counted 42,202 violations, as many as the base route's first pass (42,057), since the access points computed
-before global routing differ from those that the base route's wires end on.
+``make eco-pdec_core`` of commit 717c9b3, twelve threads; a trial top and a CI run shared the machine for most
+of it. The repair was the same as in the first attempt (1 clock leaf split, 8 slews, 1 hold buffer, 1,555 nets
+without their wires; worst slack +22.6 ps setup and +14.7 ps hold on the ECO's own estimate). Detailed
+routing, in its own session, met no DRT-1231 and ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 42202.
+   [INFO DRT-0199]   Number of violations = 9219.
+   [INFO DRT-0199]   Number of violations = 7922.
+   [INFO DRT-0199]   Number of violations = 262.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 24:46:40, elapsed time = 02:26:31, memory = 26106.22 (MB), peak = 30298.52 (MB)
+   eco route: no violation left
+   route check: every signal net with two or more pins is routed
+
+The router's passes follow those of the base route (42,057, 9,118, 7,990, 275, ...), so in effect it routed the
+whole partition again rather than the changed nets, and took 2 h 26 min. The likely cause, not checked, is that
+``pin_access`` gave many unchanged cells access points other than those the base route's wires end on.
+Routing only what the change needs would take access points that match those wires; the stored ones led to
+DRT-1231 twice, so the full pass stands for now, and the stage's time is a known cost.
