@@ -54,7 +54,9 @@ signoff-5 (runs/signoff-5.rst) continues in signoff-4's folder from its routed b
 attempt routed again in the same session after DRT-1231 and was left with 5,293 violations that no pass
 repaired. The ECO stage now computes access points before global routing, routes in sessions of its own that
 restart from the globally routed database after DRT-1231, and fails on violations left after the last pass;
-its second attempt was still routing when this was written. Two changes for the top came out of a trial top on
+its second attempt ended with no violation and every net routed, though in effect it routed the whole
+partition again (2 h 26 min). The views, the top, both sign-off runs and the project's checks of signoff-5 were
+running when this was written. Two changes for the top came out of a trial top on
 the base layout's views: its clock tree balances the partition's clock pin to the partition's port-facing
 registers, not to its latest register (cts-top-2: estimated boundary skew at SS about 36 ps, against about 83
 with the views), and the strip's M5 straps beside the partition's north-edge pins are cut back, which left 27
