@@ -79,3 +79,83 @@ whole partition again rather than the changed nets, and took 2 h 26 min. The lik
 ``pin_access`` gave many unchanged cells access points other than those the base route's wires end on.
 Routing only what the change needs would take access points that match those wires; the stored ones led to
 DRT-1231 twice, so the full pass stands for now, and the stage's time is a known cost.
+
+Sign-off and the project's checks
+---------------------------------
+
+``make signoff RUN=signoff-5`` of commit 0a590b0 in the same folder, after the ECO stage (the partition's
+stages up to the ECO were up to date). Summary lines of ``flow/signoff.sh``:
+
+.. code-block:: text
+
+   pass  flow-pdec_core          431 s
+   fail  signoff-pdec_core      2574 s  SIGNOFF FAIL pdec_core (not signed off): 25 passed; failed: electrical
+   pass  flow-dory_pdec         3065 s
+   fail  signoff-dory_pdec      2293 s  SIGNOFF FAIL dory_pdec (not signed off): 27 passed; failed: levels
+   pass  scan-pdec_core          485 s
+   pass  scan-dory_pdec          464 s
+   pass  fourstate                32 s
+   pass  clamps                    1 s
+   pass  upf                       2 s
+   fail  flat-timing             227 s
+   pass  utilization              24 s
+   pass  ir                        9 s
+   pass  tree                    399 s
+   pass  handoff                   6 s
+   11 passed, 3 failed
+
+The partition's one failed check:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 813 s
+     fail slew/func/SS: 14 pins over; worst u_decoder/u_copy_mux/_12463_/B 0.3528 ns (at most 0.32)
+     fail slew/shift/SS: 14 pins over; worst u_decoder/u_copy_mux/_12463_/B 0.3528 ns (at most 0.32)
+
+The ECO repaired the base layout's slews (19 pins, worst 0.599 ns) against the base route's parasitics, but
+its detailed routing routed the whole partition again, so the final wires differ and 14 pins end up to 33 ps
+over; the clock pins now pass. The top fails only ``levels``, which follows the partition.
+
+Worst slacks from the two sign-off runs (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - setup func SS
+     - hold func SS
+     - hold func FF
+     - setup shift SS
+     - hold shift FF
+   * - pdec_core
+     - +0.0281
+     - +0.0373
+     - +0.0139
+     - +5.1108
+     - +0.0139
+   * - dory_pdec
+     - +0.0362
+     - +0.0406
+     - +0.0176
+     - +0.5241
+     - +0.0176
+
+Flat timing met setup and hold in both corners (func setup +28.1 ps at SS, hold +13.8 ps at FF), and fails
+on two clock targets:
+
+.. code-block:: text
+
+   pdec_core clk    9128   361.5   406.9   375.7   45.3  miss      (SS: min, max, mean, spread against 40)
+   pdec_core clk    9128   212.9   255.1   225.0   42.2  miss      (FF)
+   insertion in u_core slow from clkbuf_1_0__f_clk/Y: min 282.4 max 327.7 mean 296.6 ps, ... against 300  miss
+   boundary skew slow: worst 21.1 ps at u_core/core_rst (32 pins without registers on both sides) against 50  pass
+   boundary skew fast: worst 15.7 ps at u_core/llr_data[13] (32 pins without registers on both sides) against 50  pass
+
+The boundary skew (R11), 142 ps in signoff-3, now meets its target at both corners with the top's tree
+balanced to the partition's port-facing registers (cts-top-2). The partition's spread (45.3 ps against 40) and
+latest insertion (327.7 ps against 300) still miss.
+
+Not run after this sign-off for lack of time in the session: the gate-level four-state run on the routed
+netlists, ``signoff run --release`` at both levels, the layout picture, and ``make handoff`` from a signed-off
+database (the step above ran on this unsigned one). The figures were not recorded in ``runs/signoff.csv``
+(the clone's copy was not carried over).

@@ -55,12 +55,19 @@ attempt routed again in the same session after DRT-1231 and was left with 5,293 
 repaired. The ECO stage now computes access points before global routing, routes in sessions of its own that
 restart from the globally routed database after DRT-1231, and fails on violations left after the last pass;
 its second attempt ended with no violation and every net routed, though in effect it routed the whole
-partition again (2 h 26 min). The views, the top, both sign-off runs and the project's checks of signoff-5 were
-running when this was written. Two changes for the top came out of a trial top on
-the base layout's views: its clock tree balances the partition's clock pin to the partition's port-facing
-registers, not to its latest register (cts-top-2: estimated boundary skew at SS about 36 ps, against about 83
-with the views), and the strip's M5 straps beside the partition's north-edge pins are cut back, which left 27
-spacing violations unrepaired on the new outline.
+partition again (2 h 26 min). Two changes for the top came out of a trial top on the base layout's views: its
+clock tree balances the partition's clock pin to the partition's port-facing registers, not to its latest
+register (cts-top-2), and the strip's M5 straps beside the partition's north-edge pins are cut back, which had
+left 27 spacing violations unrepaired on the new outline.
+
+signoff-5's sign-off (commit 0a590b0, runs/signoff-5.rst): the partition fails only `electrical`, 14 signal
+pins up to 0.3528 ns against 0.32 ns, since the ECO's full reroute changed the wires that its slew repair was
+judged on; the top fails only `levels`. Setup at SS +28.1 ps (partition) and +36.2 ps (top), hold +37.3 / +40.6
+ps at SS and +13.9 / +17.6 ps at FF; flat timing meets setup and hold, and the boundary skew (R11) now meets
+its target, 21.1 ps at SS and 15.7 ps at FF against 50. The partition's register spread (45.3 ps at SS against
+40) and latest insertion (327.7 ps against 300) still miss. Scan, four-state (RTL), clamps, UPF, utilization,
+IR and the clock reports passed. The gate-level four-state run on the routed netlists, the release runs and the
+1.0 tag have not been made. The targets table below still gives signoff-3's figures.
 
 The signoff-3 layout: both levels were built from a fresh clone by `make signoff` (route-3), the partition went
 through its ECO stage, and each level had whole `signoff run`s in both modes (signoff-3). The top ends
