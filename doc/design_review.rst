@@ -98,7 +98,7 @@ from the first routing of the top and R19 from its first sign-off.
        near the middle of the edge, and 50 ps of skew between the levels is checked by flat timing.
      - flat timing and its clock report (``tests/flow/flat_timing.sh``); 143 ps across the boundary in
        signoff-1 and 142 ps in signoff-3, a listed miss. The top's tree now balances the partition's clock
-       pin to its port-facing registers (cts-top-2: about 36 ps estimated at SS at the tree stage)
+       pin to its port-facing registers (cts-top-2); flat timing of signoff-5 measured 21.1 ps at SS and 15.7 ps at FF, which meets 50
    * - R12
      - medium
      - One VDD_AON bump for a 174 um strip reads 3.1 to 4.8% of drop against 2.4%.
