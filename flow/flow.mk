@@ -47,14 +47,22 @@ final-pdec_core: route-pdec_core
 
 # The last violations are repaired by an ECO on the routed database, in a variant of its own, which then
 # takes the flow's final report and GDS. Its detailed routing runs in sessions of its own, at most three, each
-# from the ECO's globally routed database: after DRT-1231 the next one first unroutes the named cells' nets. Its database is the partition's final one: the views, the top and
-# sign-off read it. It runs again only when the base variant's layout is newer. Its via cells take the
+# from the ECO's globally routed database: after DRT-1231 the next one first unroutes the named cells' nets. The
+# routed ECO runs again only when the base variant's layout is newer. A sizing stage then reads the limits
+# against the parasitics of the ECO's final wires and changes drivers' cells without new wires (eco_size.tcl);
+# it and everything after it run again when the content of the routed database or of its scripts changes. Its
+# database is the partition's final one: the views, the top and sign-off read it. Its via cells take the
 # partition's name, because the top's GDS merge would otherwise add them to its own vias of the same name
 # (21,936 M5.AUX.3 markers in the first top with the narrowed partition).
+# ECO_SIZE_MARGIN: the flow's extraction and sign-off's gave the same slews on signoff-5's database (0.3528 ns at
+# the worst pin in both), so the margin covers rounding, not a difference of tools.
 CORE_FINAL = $(FLOW_BUILD)/pdec_core/results/asap7/pdec_core/eco
+ECO_SIZE_INPUTS = $(FLOW_DIR)/scripts/eco_size.tcl $(FLOW_DIR)/scripts/eco_size_util.tcl \
+                  $(FLOW_DIR)/scripts/route_check.tcl
 eco-pdec_core: final-pdec_core
-	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_final.gds ]; then \
+	if [ ! -f $(CORE_FINAL)/6_1_routed.odb ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_1_routed.odb ]; then \
 	  mkdir -p $(CORE_FINAL) && \
+	  rm -f $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/eco_size.stamp && \
 	  cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_FINAL)/ && \
 	  rm -f $(CORE_FINAL)/eco_free_cells.txt && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
@@ -67,11 +75,18 @@ eco-pdec_core: final-pdec_core
 	    if [ $$attempt = 3 ] || ! grep -q DRT-1231 $(FLOW_BUILD)/pdec_core/logs/asap7/pdec_core/eco/eco_route_$$attempt.log; then \
 	      exit 1; \
 	    fi; \
-	  done && \
+	  done; \
+	fi
+	stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
+	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ "$$(cat $(CORE_FINAL)/eco_size.stamp 2>/dev/null)" != "$$stamp" ]; then \
+	  rm -f $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/6_1_fill.odb $(CORE_FINAL)/6_final.gds && \
+	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size.tcl RUN_LOG_NAME_STEM=eco_size \
+	    ECO_SIZE_MARGIN=3 ECO_SIZE_SLACK=10 && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \
 	  cp $(CORE_FINAL)/6_1_fill.sdc $(CORE_FINAL)/6_final.sdc && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-gds && \
-	  klayout -zz -r $(FLOW_DIR)/scripts/gds_prefix.py -rd gds=$(CORE_FINAL)/6_final.gds -rd prefix=pdec_core_; \
+	  klayout -zz -r $(FLOW_DIR)/scripts/gds_prefix.py -rd gds=$(CORE_FINAL)/6_final.gds -rd prefix=pdec_core_ && \
+	  echo $$stamp > $(CORE_FINAL)/eco_size.stamp; \
 	fi
 
 # The top reads the partition as a macro. Each corner's view is written in a session of its own, because a

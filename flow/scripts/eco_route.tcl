@@ -71,5 +71,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# eco_size.tcl reads this database and writes the stage's 6_1_fill
+orfs_write_db $::env(RESULTS_DIR)/6_1_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_routed.sdc
