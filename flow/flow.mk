@@ -57,7 +57,8 @@ final-pdec_core: route-pdec_core
 # ECO_SIZE_MARGIN: the flow's extraction and sign-off's gave the same slews on signoff-5's database (0.3528 ns at
 # the worst pin in both), so the margin covers rounding, not a difference of tools.
 CORE_FINAL = $(FLOW_BUILD)/pdec_core/results/asap7/pdec_core/eco
-ECO_SIZE_INPUTS = $(FLOW_DIR)/scripts/eco_size.tcl $(FLOW_DIR)/scripts/eco_size_util.tcl \
+ECO_SIZE_INPUTS = $(FLOW_DIR)/scripts/eco_size_extract.tcl $(FLOW_DIR)/scripts/eco_size.tcl \
+                  $(FLOW_DIR)/scripts/eco_size_check.tcl $(FLOW_DIR)/scripts/eco_size_util.tcl \
                   $(FLOW_DIR)/scripts/route_check.tcl
 eco-pdec_core: final-pdec_core
 	if [ ! -f $(CORE_FINAL)/6_1_routed.odb ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_1_routed.odb ]; then \
@@ -80,8 +81,12 @@ eco-pdec_core: final-pdec_core
 	stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
 	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ "$$(cat $(CORE_FINAL)/eco_size.stamp 2>/dev/null)" != "$$stamp" ]; then \
 	  rm -f $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/6_1_fill.odb $(CORE_FINAL)/6_final.gds && \
+	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size_extract.tcl \
+	    RUN_LOG_NAME_STEM=eco_size_extract && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size.tcl RUN_LOG_NAME_STEM=eco_size \
 	    ECO_SIZE_MARGIN=3 ECO_SIZE_SLACK=10 && \
+	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size_check.tcl \
+	    RUN_LOG_NAME_STEM=eco_size_check && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \
 	  cp $(CORE_FINAL)/6_1_fill.sdc $(CORE_FINAL)/6_final.sdc && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-gds && \

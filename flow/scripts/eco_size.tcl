@@ -9,7 +9,8 @@
 # the new one and stands the M1 spacing from its other shapes. A candidate is taken when the worst slew on every
 # net of the cell is ECO_SIZE_MARGIN percent under the limit, no pin of those nets is over a limit, and the worst
 # setup and hold slack do not fall under the lower of their value before and ECO_SIZE_SLACK. A driver without
-# such a candidate stops the stage; so does any limit still missed after a fresh extraction at the end.
+# such a candidate stops the stage; so does any limit still missed after a fresh extraction of the database
+# that it wrote (eco_size_check.tcl). The parasitics come from eco_size_extract.tcl, in a session of its own.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_routed.odb 6_1_routed.sdc
 source $::env(PROJECT_DIR)/flow/scripts/eco_size_util.tcl
@@ -21,7 +22,7 @@ set margin [expr {1.0 - $::env(ECO_SIZE_MARGIN) / 100.0}]
 set slack_floor $::env(ECO_SIZE_SLACK)
 set spacing [expr {round(0.018 * [$block getDbUnitsPerMicron])}]
 
-size_extract $::env(RESULTS_DIR)/6_1_size.spef
+size_read $::env(RESULTS_DIR)/6_1_routed.spef
 set violators [size_violators]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -166,7 +167,6 @@ foreach change $changes {
   puts "eco size: changed [join $change { }]"
 }
 puts "eco size: [llength $changes] cells changed"
-size_final_check $::env(RESULTS_DIR)/6_1_size.spef
 
 if {[dict size $drivers] > 0} {
   filler_placement $::env(FILL_CELLS)

@@ -1,22 +1,27 @@
 # Procedures of the sizing stage on the routed ECO database (eco_size.tcl): extraction, the limit report read
 # line by line, and the geometry test that lets a driver change its cell without new wires.
 
-# Parasitics of the routed database, read into each corner on its own.
+# Parasitics of the routed database into a SPEF file. The extractor orders every wire of the block in memory
+# and drops the wires' patch rectangles (none were left in signoff-6's first try, which wrote the database of
+# the same session), so a session that extracts never writes its database.
 proc size_extract {spef} {
-  if {![info exists ::size_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::size_corner_defined 1
-  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+}
+
+# A SPEF file read into each corner on its own.
+proc size_read {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
 
-# The stage's last check, against a fresh extraction of the wires: no pin over a limit.
+# The stage's last check, on the database that the stage wrote: no pin over a limit against a fresh
+# extraction of its wires.
 proc size_final_check {spef} {
   size_extract $spef
+  size_read $spef
   set left [size_violators]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
