@@ -8,10 +8,10 @@ its north edge (host port, descriptor queue, reliability table, port stages, pow
 VDD_AON). Both rails are 0.7 V and share VSS. All 223 signal pins are on the north edge, and the supplies are
 reached through the macro's own bumps on its M9 straps.
 
-Figures in this manual that depend on the 212.598 x 141.75 um layout, which is being built, are derived from
-the flow scripts' rules and marked *to be filled from the sign-off run*. Pin positions, straps, bumps and
-scan chains were read from the floorplan database of that build and are to be confirmed from the same run.
-Figures of the earlier 214.65 x 143.1 um layout are named by its run, signoff-3.
+Figures in this manual come from signoff-6, the sign-off of release 1.0 (SIGNOFF PASS at both levels), unless
+a run is named. Pin positions, straps, bumps and scan chains were read from the floorplan databases of the
+same build; the scan chains' lengths were confirmed by the scan shift on signoff-6's netlists. Figures of the
+earlier 214.65 x 143.1 um layout are named by its run, signoff-3.
 
 
 Hand-off
@@ -45,8 +45,9 @@ the run, the commit and its SHA-256.
    * - ``dory_pdec.upf``
      - power intent (IEEE 1801-2013)
    * - ``reports/``
-     - drop maps of each rail and level, the worst node of each, the clamp check, the power-down run with the
-       partition unknown, and the read-back of the views
+     - drop maps of each rail and level, the worst node of each, the clamp check (each partition output, its
+       clamp instance and the enable's always-on flop), the power-down run with the partition unknown on the
+       RTL (``fourstate.log``) and on the routed netlists (``report.txt``), and the read-back of the views
 
 
 Abstract and pins
@@ -197,9 +198,10 @@ plan as it stands.
 The static drop is budgeted at 3% of each rail at 1.25 times the peak load of the sign-off workload, from the
 pads to the cells of both levels, 2.1% for the top and 0.3% for the partition. Resistance outside the pads
 (package, bump and the SoC's redistribution) is not included, and the drop was judged with these pads as the
-only feed. The peak power of each rail and its drop on the new layout are *to be
-filled from the sign-off run*. On the signoff-3 layout the drops summed over both levels at 1.25 times peak
-were 1.86% (VDD_DEC), 2.26% (VSS) and 1.92% (VDD_AON).
+only feed. Sign-off's power at its workload is 58.0 mW for the partition and 62.9 mW for the whole macro
+(signoff-6; the SRAMs' figures are the specification's, so these are estimates). The drops summed over both
+levels at 1.25 times peak are 2.11% (VDD_DEC, 14.77 mV), 2.25% (VSS, 15.72 mV) and 1.84% (VDD_AON, 12.90 mV),
+against 3% (signoff-6). The maps of each rail and the worst nodes are in the hand-off.
 
 
 Power-down and wake
@@ -380,10 +382,11 @@ may need no hold time after it. Inputs are timed with a
 In shift mode every port has a 4,000 ps budget against the 10 ns clock of its domain, and ``scan_mode`` and
 ``scan_en`` are held at 1. ``scan_mode`` must be 0 in functional operation.
 
-The timing models include the clock insertion inside the macro. The insertion from ``clk`` to the
-partition's registers and to the strip's port registers, and from ``hclk`` to its registers, is *to be
-filled from the sign-off run*. On the signoff-3 layout the partition's registers sat 270 to 388 ps (mean
-308 ps) behind the partition's clock pin at SS.
+The timing models include the clock insertion inside the macro. From the macro's clock pins at SS
+(signoff-6, flat timing): the strip's ``clk`` registers at 373.8 to 392.7 ps (mean 382.4 ps), the partition's
+registers at 361.5 to 406.9 ps (mean 375.7 ps), and the ``hclk`` registers at 154.3 to 176.6 ps (mean
+164.8 ps); at FF 219.9 to 234.3, 212.9 to 255.1 and 86.2 to 102.4 ps. The strip's port stages and the
+partition's boundary registers stand at most 21.1 ps apart at SS and 15.7 ps at FF.
 
 
 Scan
@@ -392,8 +395,8 @@ Scan
 The macro has 16 chains, each of one clock and one rail. Every scan flop is the kit's SDFH, whose only output
 is inverting, so a chain of n flops delivers its input inverted when n is odd. Clamps and buffers on the path
 do not invert. The partition's flops are split over chains 0 to 13 by count. The counts below are those of
-the floorplan databases of the build under way, after the scan swap, and equal those of signoff-3. They are
-*to be confirmed from the sign-off run* (the stitch's ``scan_chains.txt``).
+the floorplan databases after the scan swap, equal those of signoff-3, and were confirmed by the scan shift
+through all 16 chains on signoff-6's sign-off netlists.
 
 .. list-table::
    :header-rows: 1
@@ -484,15 +487,17 @@ the macro, which the timing models include, so that the port budgets above hold 
 Open items and checks not run
 =============================
 
-Status of the sign-off of the 212.598 x 141.75 um layout is *to be filled from the sign-off run*. The items
-below were open on signoff-3 or are outside every check that was run.
+Both levels end SIGNOFF PASS in signoff-6 (commit 0b51a64) and under the release bars (release-1). signoff-6
+reused the partition's routed base stages and its routed ECO database from earlier runs in the same folder;
+one ``make signoff`` from an empty build folder was not run on the release commit. The items below are open
+or outside every check that was run.
 
-- On signoff-3 the partition's RTL proof left two registers (``u_ctrl.u_params.n2[1:0]``) and one ECO net
-  (``clkbuf_eco_1_net``) open, and the top followed with its ``levels`` check. The RTL and the ECO script
-  were changed since. Whether both are closed is *to be filled from the sign-off run*.
-- Flat timing met on signoff-3, but missed the clock targets: the partition's registers spread over 118 ps
-  at SS against 40, insertion reached 388 ps against 300, and the strip's port stages stood 142 ps from the
-  partition's boundary registers against 50.
+- Flat timing meets setup and hold in both modes, and the strip's port stages stand within 21.1 ps of the
+  partition's boundary registers (target 50), but the partition's own clock targets are missed: its
+  registers spread over 45.3 ps at SS against 40, and its latest insertion is 327.7 ps against 300
+  (signoff-6). The item is listed as pending.
+- Sign-off's DRC judged a draw of 46 of the partition's 228 windows and its own share of the top. The two
+  cells that the last sizing stage changed were checked on clips with the kit's deck (eco-size-1).
 - Power and drop rest on the SRAMs' typical-only views and the specification's SRAM powers, so they are
   estimates. Current density and electromigration were not judged.
 - No tool on this machine reads the whole UPF. Only the names in it, one clamp on every partition output and
@@ -506,11 +511,14 @@ below were open on signoff-3 or are outside every check that was run.
   have. The SoC must replace that call with its own reference to the mean clock arrival.
 - The read-back in ``make handoff`` checks names, directions and supply layers. It does not compare the
   abstract's geometry with the GDS.
-- On the placed netlists of both levels (scan inserted, no delays) the gate-level four-state run reads the
-  top's ``scan_out`` unknown in functional mode: the chains end on flops without reset, and the clamps on
-  the partition's scan outputs open with the others. A user who needs known scan outputs in functional mode
-  must gate them with ``scan_mode`` in the SoC; the block does not.
+- On signoff-6's routed netlists the four-state run fails on one output: the top's ``scan_out[2]`` is unknown
+  in functional mode when the clamps open, because the partition's chains end on flops without reset and the
+  clamps on its scan outputs open with the others (powerdown-1). Every functional output and always-on flop
+  is known, and the codeword after wake equals the model. A user who needs known scan outputs in functional
+  mode must gate them with ``scan_mode`` in the SoC; the block does not. The hand-off carries the run's
+  report.
 - Scan shift was simulated without delays and without capture, and shift hold rests on timing in the shift
   mode. No ATPG was run.
 - ASAP7 has no antenna rules, so antennas were not checked.
-- The hand-off target and the top's typical timing view have not yet run on a routed database.
+- The hand-off was built by ``make handoff RUN=signoff-6`` from signoff-6's databases; its read-back of the
+  abstract and the three Liberty views into OpenROAD passed.

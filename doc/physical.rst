@@ -396,7 +396,12 @@ Flow
        parasitics, routes again the nets it touched and their neighbours' and prefixes the via cells of its GDS.
        Access points are computed before global routing draws the changed nets, detailed routing runs in a
        session of its own that starts again from the globally routed database after DRT-1231 (at most three
-       times), and the stage fails on a net left unrouted or a violation left after the router's last pass
+       times), and the stage fails on a net left unrouted or a violation left after the router's last pass.
+       A sizing stage then extracts the routed database in a session of its own, changes the cell of each
+       driver of a net over its slew or capacitance limit without new wires (the same footprint in another
+       threshold voltage, or a larger cell whose pins keep every via landing, in the free span of its row),
+       checks setup and hold, and fails on any pin over a limit after a fresh extraction (eco-size-1). It runs
+       again when the content of the routed database or of its scripts changes
    * - ``views-pdec_core``
      - the partition's LEF and one Liberty view for each of the slow, typical and fast corners, each written in
        a session of its own with its copy for the top's clock tree, from the database of ``VIEW_STAGE`` (the ECO's final database by default; 4_cts

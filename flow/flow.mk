@@ -147,7 +147,7 @@ HANDOFF_IR_MAPS ?= $(foreach map,pdec_core_VDD_DEC pdec_core_VSS dory_pdec_VDD_D
                      dory_pdec_VDD_AON rail_VDD_DEC rail_VDD_AON rail_VSS,$(PROJECT_DIR)/build/irsum/$(map).png)
 HANDOFF_IR_TABLES ?= $(PROJECT_DIR)/build/irsum/worst_nodes.csv
 HANDOFF_CLAMP_REPORT ?= $(PROJECT_DIR)/build/signoff-run/clamps.log
-HANDOFF_POWERDOWN_REPORT ?= $(PROJECT_DIR)/build/signoff-run/fourstate.log
+HANDOFF_POWERDOWN_REPORT ?= $(PROJECT_DIR)/build/signoff-run/fourstate.log $(PROJECT_DIR)/build/fourstate-gl/report.txt
 HANDOFF_REPORTS = $(HANDOFF_IR_MAPS) $(HANDOFF_IR_TABLES) $(HANDOFF_CLAMP_REPORT) $(HANDOFF_POWERDOWN_REPORT)
 
 # sign-off names the ASAP7 corners SS, TT and FF, or WC, TC and BC

@@ -52,6 +52,8 @@ step scan-pdec_core bash tests/scan/run.sh pdec_core build/signoff/pdec_core/lay
 step scan-dory_pdec bash tests/scan/run.sh dory_pdec build/signoff/dory_pdec/layout/final.v \
   build/signoff/pdec_core/layout/final.v
 step fourstate bash tests/fourstate/run.sh
+step fourstate-gl bash tests/fourstate/run.sh --netlist build/signoff/dory_pdec/layout/final.v \
+  build/signoff/pdec_core/layout/final.v
 step clamps openroad -python -exit tests/power/check_clamps.py --no-buffers "$top/6_final.odb"
 step upf python3 tests/power/check_upf.py power/dory_pdec.upf --netlist "$top/6_final.v"
 step flat-timing bash tests/flow/flat_timing.sh
@@ -64,7 +66,7 @@ step tree make tree-reports FLOW_CORES="$top_cores"
 step handoff make handoff RUN="$run"
 
 steps=(flow-pdec_core signoff-pdec_core flow-dory_pdec signoff-dory_pdec scan-pdec_core scan-dory_pdec fourstate
-       clamps upf flat-timing utilization ir tree handoff)
+       fourstate-gl clamps upf flat-timing utilization ir tree handoff)
 failed=0
 for name in "${steps[@]}"; do
   read -r verdict seconds < "$logs/$name.result" || { verdict=fail; seconds=0; }

@@ -32,3 +32,7 @@ route-3 dory_pdec,route,49.2,0.0,14.3,0.00,0,737
 signoff-3 pdec_core,signoff,4.2,0.0,14.8,,0,12644
 signoff-3 dory_pdec,signoff,26.6,0.0,8.3,,0,737
 route-4 pdec_core,route,35.0,0.0,13.0,0.00,0,
+signoff-5 pdec_core,signoff,28.1,0.0,13.9,,0,12598
+signoff-5 dory_pdec,signoff,36.2,0.0,17.6,,0,731
+signoff-6 pdec_core,signoff,28.1,0.0,13.9,,0,12598
+signoff-6 dory_pdec,signoff,36.2,0.0,17.6,,0,731

@@ -7,97 +7,70 @@ list decoder. The decoder and its SRAMs form the partition `pdec_core` on the sw
 AHB-Lite slave, the descriptor queue, the reliability table and the port stages stay on VDD_AON in a strip
 along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts.
 
-![routed top level, the partition as its abstract](runs/layout-routed.png)
-
-![routed partition](runs/layout-partition.png)
+![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-6, make layout-map)](runs/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/` keeps their records. Sign-off figures are the
-second pass of signoff-3: `signoff run` at both levels with `--record`, on the partition of route-3 after its
-ECO stage and on the top rebuilt against it, with extracted parasitics at SS, TT and FF. Both layouts were
-built by `make signoff` in a fresh clone (route-3). The project's own checks ran in the same pass. Power and
-IR figures rest on the typical-only SRAM views and the specification's SRAM powers, so they are estimates.
+Figures come from signoff-6 (`runs/signoff-6.rst`), `make signoff RUN=signoff-6` of commit 0b51a64: the
+partition's ECO and sizing stages, both levels' views, the top from synthesis to GDS, `signoff run` at both
+levels with `--record` (extracted parasitics at SS, TT and FF, both modes), and the project's own checks. The
+partition's stages up to its routed ECO database were reused from the same folder (signoff-4 and signoff-5),
+so this is not a single run from an empty build folder; see Status. Power and IR figures rest on the
+typical-only SRAM views and the specification's SRAM powers, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | partition +4.2 ps; top +26.6 ps; flat +0.9 ps | signoff-3 |
-| Hold at FF | no negative slack | partition +14.8 ps; top +8.3 ps; flat +8.3 ps | signoff-3 |
-| Clock `hclk` | 400 MHz | met | signoff-3 |
-| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | sign-off bench, workload |
-| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,536 partition cells in synthesis; 99,162 placed | signoff-3, list-size |
-| SRAMs | 13 at a list of 8 | 9 in the partition at a list of 4, and the 256x64 table at the top | list-size, route-3 |
-| Starting utilization | 52% flat | 51.2% flat, 67.5% in the partition; 53.7% flat after routing | signoff-3 |
-| SLVT share | at most 35% of cells | 23.5% of both levels after routing (partition 24.1%, top 12.6%) | signoff-3 |
-| Static IR drop at 1.25 times peak | 3% per rail (2.1% top, 0.3% partition) | at peak: partition 0.25%; top 1.53% (VDD_AON), 1.28% (VDD_DEC), 1.56% (VSS); summed over both levels at 1.25 times peak: VDD_DEC 1.86%, VSS 2.26%, VDD_AON 1.92% against 3% | signoff-3 |
-| Clamp check | every decoder net clamped | 77 of 77 partition outputs through an AND2 clamp, no buffer ahead of a clamp, enable from `u_power.clamp_en` | signoff-3 |
-| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | passes (884 always-on flop bits, 77 clamped bits) | signoff-3, CI |
-| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, chains 14 and 15 of 493 and 346 flops | signoff-3 |
-| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | partition 270 to 388 ps (mean 308 ps) and 118 ps spread at SS; boundary 142 ps | signoff-3 |
-| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85%; top 90.0% and 90.0% | signoff-3 |
-| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-3 |
+| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +28.1 ps; top +36.2 ps; flat +28.1 ps | signoff-6 |
+| Hold | no negative slack at SS and FF | partition +37.3 ps at SS, +13.9 ps at FF; top +40.6 ps at SS, +17.6 ps at FF; flat +38.7 ps at SS, +13.8 ps at FF | signoff-6 |
+| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +524.1 ps at SS (its worst endpoint is the synchronizer of `core_busy` under its 1.176 ns max delay), hold +47.1 ps at SS and +17.6 ps at FF | signoff-6 |
+| Shift mode | no negative slack | setup at SS: partition +5.11 ns, top +0.52 ns, flat +0.71 ns; hold at FF: partition +13.9 ps, top +17.6 ps, flat +15.9 ps | signoff-6 |
+| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-6 bench, workload |
+| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,444 partition cells in synthesis, 98,658 placed; 103,788 cells in both levels | signoff-6, list-size |
+| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-6 |
+| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-6 |
+| Starting utilization | 52% flat | 52.1% flat, 68.9% in the partition; 54.5% flat after routing | signoff-6 |
+| SLVT share | at most 35% of cells | 23.7% of 103,788 cells in both levels | signoff-6 |
+| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.11%, VSS 2.25%, VDD_AON 1.84%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-6 |
+| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-6 |
+| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes (884 always-on flop bits, 77 clamped bits). Routed netlists: every functional output and always-on flop known, next codeword equal to the model, but the top's `scan_out[2]` is unknown in functional mode (a listed miss) | signoff-6, powerdown-1 |
+| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, chains 14 and 15 of 493 and 346 flops | signoff-6 |
+| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 21.1 ps at SS and 15.7 ps at FF (met); partition insertion 282 to 328 ps (mean 297 ps) and register spread 45.3 ps at SS, 42.2 ps at FF (missed) | signoff-6 |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 90.0% and 90.0% | signoff-6 |
+| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-6 |
 
 ## Status
 
-**Not signed off.** The figures below and in the targets table are those of signoff-3, on the earlier
-214.65 x 143.1 um outline. Since then the outline was redrawn within the 30,310 um2 goal (212.598 x 141.75 um),
-the parameter unit's RTL was changed so that the proof pairs every register, the ECO stage legalises only new
-and resized cells and fails on an unrouted net, and the partition's clock gates get a latency trim after the
-tree (cts-3). A full `make signoff` of commit da82242 from a fresh clone (signoff-4) routed the partition with
-no violation (route-4) but stopped in the partition's ECO stage on DRT-1231, a flop's scan-enable pin without
-an access point, so no final partition, no top and no project check was built or run. Sign-off of the
-partition's routed base layout, outside the recorded run, passed every check with something to judge except
-`electrical` (19 signal slews) and `clocks` (2 clock pins at 96 ps), which are what the ECO stage repairs; its
-`rtl` proof pairs every register, and setup at SS is +35.0 ps, hold +33.8 ps at SS and +13.0 ps at FF.
+**Signed off at both levels, not yet from an empty build folder.** signoff-6 (commit 0b51a64) ends
+SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed), and `signoff run --release`
+on the same databases ends SIGNOFF PASS at both levels (release-1, `runs/release-1.rst`). The release is 1.0,
+tagged `v1.0` on the commit that records these runs; its layout and flow files are those of 0b51a64.
 
-signoff-5 (runs/signoff-5.rst) continues in signoff-4's folder from its routed base layout. Its first ECO
-attempt routed again in the same session after DRT-1231 and was left with 5,293 violations that no pass
-repaired. The ECO stage now computes access points before global routing, routes in sessions of its own that
-restart from the globally routed database after DRT-1231, and fails on violations left after the last pass;
-its second attempt ended with no violation and every net routed, though in effect it routed the whole
-partition again (2 h 26 min). Two changes for the top came out of a trial top on the base layout's views: its
-clock tree balances the partition's clock pin to the partition's port-facing registers, not to its latest
-register (cts-top-2), and the strip's M5 straps beside the partition's north-edge pins are cut back, which had
-left 27 spacing violations unrepaired on the new outline.
+What stays open:
 
-signoff-5's sign-off (commit 0a590b0, runs/signoff-5.rst): the partition fails only `electrical`, 14 signal
-pins up to 0.3528 ns against 0.32 ns, since the ECO's full reroute changed the wires that its slew repair was
-judged on; the top fails only `levels`. Setup at SS +28.1 ps (partition) and +36.2 ps (top), hold +37.3 / +40.6
-ps at SS and +13.9 / +17.6 ps at FF; flat timing meets setup and hold, and the boundary skew (R11) now meets
-its target, 21.1 ps at SS and 15.7 ps at FF against 50. The partition's register spread (45.3 ps at SS against
-40) and latest insertion (327.7 ps against 300) still miss. Scan, four-state (RTL), clamps, UPF, utilization,
-IR and the clock reports passed. The gate-level four-state run on the routed netlists, the release runs and the
-1.0 tag have not been made. The targets table below still gives signoff-3's figures.
+- The partition's clock tree misses two of its targets in flat timing: its registers spread over 45.3 ps at
+  SS against 40, and its latest insertion is 327.7 ps against 300. The cause is the partition's routed tree
+  (the clock gates' branches and late leaves after routing); three attempts are in cts-3. The item is listed
+  in `signoff/pending`, and flat timing (`tests/flow/flat_timing.sh`) fails on it.
+- On the routed netlists the four-state run reads the top's `scan_out[2]` unknown in functional mode: the
+  partition's scan chains end on flops without reset, and their clamps open with the others. The run fails
+  on it (powerdown-1); every functional output and always-on flop is known. A user who needs known scan
+  outputs in functional mode gates them with `scan_mode` in the SoC.
+- signoff-6 reused the partition's routed base stages of signoff-4 and the routed ECO database of signoff-5
+  from the same folder; the sizing stage, the views, the top and everything after ran anew. One `make
+  signoff` from an empty build folder, which takes the partition's ECO through a full detailed route again
+  (2 h 26 min in signoff-5), has not been run on this commit.
+- Sign-off's DRC judges a draw of 46 of the partition's 228 windows. The two cells that the sizing stage
+  changed were also checked with the kit's KLayout deck on clips around them (`tests/flow/clip_drc.py`): no
+  M1, V1 or M2 marker beside either (eco-size-1).
+- The ECO stage's detailed routing draws the whole partition again, however small the change (2 h 26 min in
+  signoff-5); about 6,800 hold buffers sit on scan inputs, since the hold margin of 20 ps exceeds the scan
+  hop; the SLVT clock buffers of cts-3 were not adopted.
 
-The signoff-3 layout: both levels were built from a fresh clone by `make signoff` (route-3), the partition went
-through its ECO stage, and each level had whole `signoff run`s in both modes (signoff-3). The top ends
-SIGNOFF OPEN with 27 checks passed and only `levels` open, because the partition is not signed off. The
-partition's second pass ended SIGNOFF FAIL on one open net, which then stood in `signoff/pending`; a whole run
-with that row in place (without `--record`, in a folder of its own) ended SIGNOFF OPEN (23 passed; open: rtl,
-routing, lvs, parasitics). The ECO stage joined the chain after the first pass had started, so it was run once
-by hand with its recipe's commands on that pass's layout; the second `make signoff` then found it up to date.
-What stayed open in that layout:
-
-- the partition's RTL proof: 2 of 9,230 registers differ, `u_ctrl.u_params.n2[1:0]`. They read
-  `k_times8_less[2:0]`, whose next state is always 111 and which has no reset, so synthesis ties it to 1 while
-  the proof leaves the RTL's register free. The parameter unit now stores k - 1, and the proof of signoff-4's
-  base layout pairs every register;
-- one open net in the partition, `clkbuf_eco_1_net`: the ECO stage gave two flops (108 ps of clock slew before
-  it) a clock buffer of their own, but created the net before incremental global routing started, so the net
-  had no guides and the router left it open. The script now starts incremental routing first and fails on an
-  unrouted net;
-- the top's `levels`, which follows the partition.
-
-The project's own checks: the scan shift through all 16 chains, the four-state run, the clamp check on the routed top,
-the UPF name check, flat utilization, the SLVT share and the per-rail IR sum pass. Flat timing meets in both
-modes (setup +0.9 ps at SS), but finds the open ECO net without parasitics and misses its clock targets: the
-partition's flops spread over 118 ps at SS against 40, its insertion reaches 388 ps against 300, and the strip's
-port stages stand 142 ps from the partition's boundary flops against 50.
-
-The partition's setup miss of the first pass (-16.4 ps), its clock slew (108 ps against 60) and its five signal
-slews over 0.32 ns were cleared by the ECO stage. The top's drop, which the first pass measured at 2.78 and 3.29
-percent with the table at the strip's east end, is 1.53 and 1.56 percent with the reinforced grid
-(floorplan-4), and the top's DRC markers that the GDS merge had made are gone.
+The way here, run by run, is in `runs/` (signoff-1 to signoff-6, with the route, clock-tree and ECO records
+between them). The last changes: signoff-5's partition failed only on 14 signal slews up to 0.3528 ns
+against 0.32 ns, because the ECO's repair was judged against the base route's parasitics and its detailed
+routing then drew the nets anew. A sizing stage on the routed ECO database now reads the limits against the
+final wires and changes drivers' cells without new wires (two cells in signoff-6; eco-size-1).
 
 **RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
 into a register stage (review case R19), which met the ingress budget that signoff-1 missed by 41.6 ps. One
@@ -111,6 +84,9 @@ have no reset, and were tied to 1 by synthesis. The parameter unit now stores k 
 ones, so every stored bit carries information. The unit and top-level benches passed with it before the
 layout was built again. Nothing else in the RTL changed. A later change needs a reason from a report, a review
 or a failing test.
+
+**Release 1.0** is the tag `v1.0`. Its hand-off (`make handoff RUN=signoff-6`, `doc/integration.rst`) was
+built from signoff-6's databases and sign-off runs.
 
 ## Building and testing
 
@@ -140,6 +116,7 @@ The project's own checks of what sign-off does not judge, each of which was seen
 | `tests/flow/flat_timing.sh` | both levels timed flat with their SPEF in both modes at SS and FF, clock arrival and skew |
 | `tests/flow/check_floorplan.py` | floorplan and scan targets, utilization and SLVT share of one or both levels |
 | `tests/power/ir_sum.py` | each rail's drop over both levels at 1.25 times peak against 3%, maps of each rail with its scale, worst node, feed points and outlines, and a worst-node table |
+| `tests/flow/clip_drc.py` | the kit's KLayout deck on a clip around a changed cell: no M1, V1 or M2 marker beside it (for cells that the ECO sizing stage changed, beside sign-off's drawn DRC windows) |
 
 Other targets:
 
@@ -156,7 +133,8 @@ Other targets:
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 | `make tree-reports` | clock arrivals by group (clock gates, registers, SRAM clock pins, port stages) of both levels after the tree and after routing, at SS and FF |
 | `make layout-map` | a picture of the routed top with the partition's cells and SRAMs, the table and the north-edge pins |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` at each, then the project's own checks (`flow/signoff.sh`); takes hours |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` at each, then the project's own checks (`flow/signoff.sh`), the four-state run on the routed netlists among them; takes hours |
+| `SO_DIR=build/signoff/dory_pdec SO_CORNER=SS openroad -no_init -exit tests/flow/slack_by_clock.tcl` | sign-off's endpoint slacks of a level sorted by capture clock (the `hclk` figures above) |
 
 ## Documents
 
