@@ -147,8 +147,10 @@ HANDOFF_IR_MAPS ?= $(foreach map,pdec_core_VDD_DEC pdec_core_VSS dory_pdec_VDD_D
                      dory_pdec_VDD_AON rail_VDD_DEC rail_VDD_AON rail_VSS,$(PROJECT_DIR)/build/irsum/$(map).png)
 HANDOFF_IR_TABLES ?= $(PROJECT_DIR)/build/irsum/worst_nodes.csv
 HANDOFF_CLAMP_REPORT ?= $(PROJECT_DIR)/build/signoff-run/clamps.log
-HANDOFF_POWERDOWN_REPORT ?= $(PROJECT_DIR)/build/signoff-run/fourstate.log $(PROJECT_DIR)/build/fourstate-gl/report.txt
-HANDOFF_REPORTS = $(HANDOFF_IR_MAPS) $(HANDOFF_IR_TABLES) $(HANDOFF_CLAMP_REPORT) $(HANDOFF_POWERDOWN_REPORT)
+HANDOFF_POWERDOWN_REPORT ?= $(PROJECT_DIR)/build/signoff-run/fourstate.log
+HANDOFF_POWERDOWN_GL_REPORT ?= $(PROJECT_DIR)/build/fourstate-gl/report.txt
+HANDOFF_REPORTS = $(HANDOFF_IR_MAPS) $(HANDOFF_IR_TABLES) $(HANDOFF_CLAMP_REPORT) $(HANDOFF_POWERDOWN_REPORT) \
+                  $(HANDOFF_POWERDOWN_GL_REPORT)
 
 # sign-off names the ASAP7 corners SS, TT and FF, or WC, TC and BC
 HANDOFF_CORNERS = slow:SS:WC typ:TT:TC fast:FF:BC
@@ -249,7 +251,8 @@ handoff:
 	    reports/*.png) echo "static drop map of one rail and level" ;; \
 	    reports/$(notdir $(HANDOFF_IR_TABLES))) echo "worst drop node of each rail and level" ;; \
 	    reports/$(notdir $(HANDOFF_CLAMP_REPORT))) echo "clamp check of the routed top" ;; \
-	    reports/$(notdir $(HANDOFF_POWERDOWN_REPORT))) echo "power-down and wake run with the partition unknown" ;; \
+	    reports/$(notdir $(HANDOFF_POWERDOWN_REPORT))) echo "power-down and wake run with the partition unknown, RTL" ;; \
+	    reports/$(notdir $(HANDOFF_POWERDOWN_GL_REPORT))) echo "power-down and wake run with the partition unknown, routed netlists" ;; \
 	    *) echo "unlisted" ;; \
 	  esac; \
 	}; \
