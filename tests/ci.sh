@@ -52,7 +52,8 @@ flow() {
     --early build/flow/dory_pdec/results/asap7/dory_pdec/base/1_2_yosys.v
 }
 
-steps=(venv vectors model-tests unit-decoder unit-front unit-top fourstate ir-cases function-pdec_core function-dory_pdec
+steps=(venv vectors model-tests unit-decoder unit-front unit-top fourstate ir-cases route-log function-pdec_core
+       function-dory_pdec
        place-pdec_core early-pdec_core synth-dory_pdec floorplan-targets early-dory_pdec)
 
 step venv make venv
@@ -67,6 +68,7 @@ step unit-front bash tests/unit/front/run.sh
 step unit-top bash tests/unit/top/run.sh
 step fourstate bash tests/fourstate/run.sh
 step ir-cases ir_cases
+step route-log bash tests/flow/route_log.sh
 step function-pdec_core sign signoff/pdec_core.toml build/signoff/ci_function_pdec_core \
   --only lock,design,bench,coverage,mutants
 step function-dory_pdec sign signoff/dory_pdec.toml build/signoff/ci_function_dory_pdec \

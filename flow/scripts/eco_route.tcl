@@ -50,22 +50,9 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 
   error $message
 }
 
-# The router ends without an error when violations remain after its last pass: the last count in the log
-# must be zero.
-set log [open $log_path]
-seek $log $log_start
-set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} [read $log]]
-close $log
-if {![llength $counts]} {
-  error "eco route: no violation count in $log_path"
-}
-set violations [lindex $counts end]
-if {$violations > 0} {
-  error "eco route: $violations violations remain, see $drc_report"
-}
-puts "eco route: no violation left"
-
 source $::env(PROJECT_DIR)/flow/scripts/route_check.tcl
+check_route_log $log_path $log_start
+
 check_routed_nets
 filler_placement $::env(FILL_CELLS)
 global_connect

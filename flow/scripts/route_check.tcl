@@ -18,3 +18,21 @@ proc check_routed_nets {} {
   }
   puts "route check: every signal net with two or more pins is routed"
 }
+
+# The detailed router ends without an error when violations remain after its last pass, so the last count in
+# its log, read from offset start, must be zero; a log without a count fails too. tests/flow/route_log.sh runs
+# this on written cases.
+proc check_route_log {path start} {
+  set log [open $path]
+  seek $log $start
+  set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} [read $log]]
+  close $log
+  if {![llength $counts]} {
+    error "route check: no violation count in $path"
+  }
+  set violations [lindex $counts end]
+  if {$violations > 0} {
+    error "route check: $violations violations remain after the router's last pass in $path"
+  }
+  puts "route check: the router's last pass ended with no violation"
+}

@@ -85,8 +85,10 @@ ones, so every stored bit carries information. The unit and top-level benches pa
 layout was built again. Nothing else in the RTL changed. A later change needs a reason from a report, a review
 or a failing test.
 
-**Release 1.0** is the tag `v1.0`. Its hand-off (`make handoff RUN=signoff-6`, `doc/integration.rst`) was
-built from signoff-6's databases and sign-off runs.
+**Release 1.0** is the tag `v1.0` on commit 66c5597 (`runs/release-1.rst`). Its hand-off (`make handoff
+RUN=signoff-6`, `doc/integration.rst`) was built from signoff-6's databases and sign-off runs. Since the
+release, the ECO's router-log check moved into a procedure of its own with a CI test on written logs; nothing
+that builds the layout changed.
 
 ## Building and testing
 
@@ -101,7 +103,8 @@ The test command is
     make ci
 
 which runs `tests/ci.sh`: the model tests, the unit benches, the four-state run, the drop sum on its generated
-test inputs (one passing, one truncated), sign-off's function checks
+test inputs (one passing, one truncated), the ECO router-log check on its written logs (one passing, two that
+must fail), sign-off's function checks
 (lock, design, bench, coverage, mutants) at both levels, the partition through global placement with its
 constraint and supply checks, sign-off's early checks at both levels, and the floorplan and scan check.
 
@@ -116,6 +119,7 @@ The project's own checks of what sign-off does not judge, each of which was seen
 | `tests/flow/flat_timing.sh` | both levels timed flat with their SPEF in both modes at SS and FF, clock arrival and skew |
 | `tests/flow/check_floorplan.py` | floorplan and scan targets, utilization and SLVT share of one or both levels |
 | `tests/power/ir_sum.py` | each rail's drop over both levels at 1.25 times peak against 3%, maps of each rail with its scale, worst node, feed points and outlines, and a worst-node table |
+| `tests/flow/route_log.sh` | the check that the ECO's detailed routing ended its last pass with no violation (`check_route_log`), on written router logs |
 | `tests/flow/clip_drc.py` | the kit's KLayout deck on a clip around a changed cell: no M1, V1 or M2 marker beside it (for cells that the ECO sizing stage changed, beside sign-off's drawn DRC windows) |
 
 Other targets:
