@@ -63,8 +63,9 @@ What stays open:
   changed were also checked with the kit's KLayout deck on clips around them (`tests/flow/clip_drc.py`): no
   M1, V1 or M2 marker beside either (eco-size-1).
 - The ECO stage's detailed routing draws the whole partition again, however small the change (2 h 26 min in
-  signoff-5); about 6,800 hold buffers sit on scan inputs, since the hold margin of 20 ps exceeds the scan
-  hop; the SLVT clock buffers of cts-3 were not adopted.
+  signoff-5); the routed partition holds 6,498 hold buffers (signoff-6's tree report), most of which
+  drive scan inputs (6,180 of 6,404 in cts-3), since the hold margin of 20 ps exceeds the scan hop; the SLVT clock
+  buffers of cts-3 were not adopted.
 
 The way here, run by run, is in `runs/` (signoff-1 to signoff-6, with the route, clock-tree and ECO records
 between them). The last changes: signoff-5's partition failed only on 14 signal slews up to 0.3528 ns
