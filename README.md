@@ -43,7 +43,8 @@ typical-only SRAM views and the specification's SRAM powers, so they are estimat
 **Signed off at both levels, not yet from an empty build folder.** signoff-6 (commit 0b51a64) ends
 SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed), and `signoff run --release`
 on the same databases ends SIGNOFF PASS at both levels (release-1, `runs/release-1.rst`). The release is 1.0,
-tagged `v1.0` on the commit that records these runs; its layout and flow files are those of 0b51a64.
+tagged `v1.0` on commit 66c5597, which records these runs; the scripts that build its layout are those of
+0b51a64.
 
 What stays open:
 
