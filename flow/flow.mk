@@ -22,7 +22,7 @@ TOP_RESULTS = $(FLOW_BUILD)/dory_pdec/results/asap7/dory_pdec/base
 CORE_VIEWS = $(FLOW_BUILD)/pdec_core/views
 
 .PHONY: synth-pdec_core floorplan-pdec_core place-pdec_core cts-pdec_core route-pdec_core final-pdec_core
-.PHONY: eco-pdec_core views-pdec_core synth-dory_pdec floorplan-dory_pdec place-dory_pdec cts-dory_pdec route-dory_pdec
+.PHONY: fill-pdec_core eco-pdec_core views-pdec_core synth-dory_pdec floorplan-dory_pdec place-dory_pdec cts-dory_pdec route-dory_pdec
 .PHONY: final-dory_pdec views-dory_pdec handoff
 .PHONY: ci-place check-floorplan ir-floorplan timing-pdec_core timing-dory_pdec tree-reports flow-clean
 
@@ -46,9 +46,13 @@ final-pdec_core: route-pdec_core
 	$(ORFS_CORE) finish
 
 # The last violations are repaired by an ECO on the routed database, in a variant of its own, which then
-# takes the flow's final report and GDS. Its detailed routing runs in sessions of its own, at most three, each
-# from the ECO's globally routed database: after DRT-1231 the next one first unroutes the named cells' nets. The
-# routed ECO runs again only when the base variant's layout is newer. A sizing stage then reads the limits
+# takes the flow's final report and GDS; the base variant stops at its routed and filled database. The ECO
+# first extracts that database and judges what it needs (eco_need.tcl): an SRAM clock pin on a leaf net, a
+# clock pin over ECO_CLOCK_SLEW or negative slack needs new cells and wires, and so the ECO's repair and its
+# detailed routing; otherwise the base layout goes to the sizing stage as it is. The ECO's detailed routing
+# runs in sessions of its own, at most three, each from the ECO's globally routed database: after DRT-1231 the
+# next one first unroutes the named cells' nets. The routed ECO runs again only when the base variant's layout
+# is newer. A sizing stage then reads the limits
 # against the parasitics of the ECO's final wires and changes drivers' cells without new wires (eco_size.tcl);
 # it and everything after it run again when the content of the routed database or of its scripts changes. Its
 # database is the partition's final one: the views, the top and sign-off read it. Its via cells take the
@@ -57,34 +61,67 @@ final-pdec_core: route-pdec_core
 # ECO_SIZE_MARGIN: the flow's extraction and sign-off's gave the same slews on signoff-5's database (0.3528 ns at
 # the worst pin in both), so the margin covers rounding, not a difference of tools.
 CORE_FINAL = $(FLOW_BUILD)/pdec_core/results/asap7/pdec_core/eco
+# clock pins over this slew at SS (ps) get a buffer of their own; sign-off's limit is 60 ps at TT
+ECO_CLOCK_SLEW = 60
 ECO_SIZE_INPUTS = $(FLOW_DIR)/scripts/eco_size_extract.tcl $(FLOW_DIR)/scripts/eco_size.tcl \
                   $(FLOW_DIR)/scripts/eco_size_check.tcl $(FLOW_DIR)/scripts/eco_size_util.tcl \
                   $(FLOW_DIR)/scripts/route_check.tcl
-eco-pdec_core: final-pdec_core
+fill-pdec_core: route-pdec_core
+	$(ORFS_CORE) $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc
+
+# the ECO's repair and its detailed routing, which writes the variant's 6_1_routed
+ECO_ROUTE = \
+	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SPEF=$(CORE_FINAL)/base.spef ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
+	for attempt in 1 2 3; do \
+	  if $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl \
+	       RUN_LOG_NAME_STEM=eco_route_$$attempt ECO_FREE_CELLS=$(CORE_FINAL)/eco_free_cells.txt; then \
+	    break; \
+	  fi; \
+	  if [ $$attempt = 3 ] || ! grep -q DRT-1231 $(FLOW_BUILD)/pdec_core/logs/asap7/pdec_core/eco/eco_route_$$attempt.log; then \
+	    exit 1; \
+	  fi; \
+	done
+
+# the sizing stage on the variant's 6_1_routed; it writes the variant's 6_1_fill
+ECO_SIZE = \
+	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size_extract.tcl \
+	  RUN_LOG_NAME_STEM=eco_size_extract && \
+	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size.tcl RUN_LOG_NAME_STEM=eco_size \
+	  ECO_SIZE_MARGIN=3 ECO_SIZE_SLACK=10
+
+# The base layout goes to the sizing stage as it is when eco_need.tcl finds nothing that needs new wires. When
+# sizing then fails on it, the routed ECO runs after all, and sizing follows on its database.
+eco-pdec_core: fill-pdec_core
 	if [ ! -f $(CORE_FINAL)/6_1_routed.odb ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_1_routed.odb ]; then \
 	  mkdir -p $(CORE_FINAL) && \
-	  rm -f $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/eco_size.stamp && \
+	  rm -f $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/eco_need.txt \
+	    $(CORE_FINAL)/eco_free_cells.txt $(CORE_FINAL)/eco_routed && \
 	  cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_FINAL)/ && \
-	  rm -f $(CORE_FINAL)/eco_free_cells.txt && \
-	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    ECO_SPEF=$(CORE_RESULTS)/6_final.spef ECO_CLOCK_SLEW=60 && \
-	  for attempt in 1 2 3; do \
-	    if $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl \
-	         RUN_LOG_NAME_STEM=eco_route_$$attempt ECO_FREE_CELLS=$(CORE_FINAL)/eco_free_cells.txt; then \
-	      break; \
-	    fi; \
-	    if [ $$attempt = 3 ] || ! grep -q DRT-1231 $(FLOW_BUILD)/pdec_core/logs/asap7/pdec_core/eco/eco_route_$$attempt.log; then \
-	      exit 1; \
-	    fi; \
-	  done; \
+	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_need.tcl RUN_LOG_NAME_STEM=eco_need \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
+	  mv $(CORE_FINAL)/6_1_fill.spef $(CORE_FINAL)/base.spef && \
+	  if grep -q '^size:' $(CORE_FINAL)/eco_need.txt; then \
+	    cp $(CORE_FINAL)/6_1_fill.odb $(CORE_FINAL)/6_1_routed.odb && \
+	    cp $(CORE_FINAL)/6_1_fill.sdc $(CORE_FINAL)/6_1_routed.sdc; \
+	  elif grep -q '^route:' $(CORE_FINAL)/eco_need.txt; then \
+	    $(ECO_ROUTE) && touch $(CORE_FINAL)/eco_routed; \
+	  else \
+	    echo "eco: no verdict in $(CORE_FINAL)/eco_need.txt"; exit 1; \
+	  fi; \
 	fi
 	stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
 	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ "$$(cat $(CORE_FINAL)/eco_size.stamp 2>/dev/null)" != "$$stamp" ]; then \
-	  rm -f $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/6_1_fill.odb $(CORE_FINAL)/6_final.gds && \
-	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size_extract.tcl \
-	    RUN_LOG_NAME_STEM=eco_size_extract && \
-	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size.tcl RUN_LOG_NAME_STEM=eco_size \
-	    ECO_SIZE_MARGIN=3 ECO_SIZE_SLACK=10 && \
+	  rm -f $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/6_final.gds && \
+	  if ! { $(ECO_SIZE); }; then \
+	    if [ -f $(CORE_FINAL)/eco_routed ]; then exit 1; fi; \
+	    echo "eco: sizing failed on the base layout; the routed ECO runs" && \
+	    cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_FINAL)/ && \
+	    rm -f $(CORE_FINAL)/6_1_routed.odb && \
+	    $(ECO_ROUTE) && touch $(CORE_FINAL)/eco_routed && \
+	    stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
+	    { $(ECO_SIZE); } || exit 1; \
+	  fi && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size_check.tcl \
 	    RUN_LOG_NAME_STEM=eco_size_check && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \

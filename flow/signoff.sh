@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 run=${RUN:-}
 # thread counts of the recorded runs, since the router repeats exactly only at a fixed count
-core_cores=${CORE_CORES:-12}
+# (the partition's flow runs alone, so it takes 14 of the machine's 15 cores)
+core_cores=${CORE_CORES:-14}
 top_cores=${TOP_CORES:-8}
 jobs=${JOBS:-6}
 logs=build/signoff-run
@@ -39,28 +40,31 @@ sign() {
 core=build/flow/pdec_core/results/asap7/pdec_core/eco
 top=build/flow/dory_pdec/results/asap7/dory_pdec/base
 
-# partition, then its sign-off beside the top's flow
+# partition, then its sign-off and its scan check beside the top's flow
 step flow-pdec_core make views-pdec_core FLOW_CORES="$core_cores"
-step signoff-pdec_core sign signoff/pdec_core.toml &
+{
+  step signoff-pdec_core sign signoff/pdec_core.toml
+  step scan-pdec_core bash tests/scan/run.sh pdec_core build/signoff/pdec_core/layout/final.v
+} &
 core_signoff=$!
 step flow-dory_pdec make views-dory_pdec FLOW_CORES="$top_cores"
 wait "$core_signoff"
 step signoff-dory_pdec sign signoff/dory_pdec.toml
 
-# the project's own checks
-step scan-pdec_core bash tests/scan/run.sh pdec_core build/signoff/pdec_core/layout/final.v
+# the project's other checks, side by side: each writes a folder of its own under build/
 step scan-dory_pdec bash tests/scan/run.sh dory_pdec build/signoff/dory_pdec/layout/final.v \
-  build/signoff/pdec_core/layout/final.v
-step fourstate bash tests/fourstate/run.sh
+  build/signoff/pdec_core/layout/final.v &
+step fourstate bash tests/fourstate/run.sh &
 step fourstate-gl bash tests/fourstate/run.sh --netlist build/signoff/dory_pdec/layout/final.v \
-  build/signoff/pdec_core/layout/final.v
-step clamps openroad -python -exit tests/power/check_clamps.py --no-buffers "$top/6_final.odb"
-step upf python3 tests/power/check_upf.py power/dory_pdec.upf --netlist "$top/6_final.v"
-step flat-timing bash tests/flow/flat_timing.sh
+  build/signoff/pdec_core/layout/final.v &
+step clamps openroad -python -exit tests/power/check_clamps.py --no-buffers "$top/6_final.odb" &
+step upf python3 tests/power/check_upf.py power/dory_pdec.upf --netlist "$top/6_final.v" &
+step flat-timing bash tests/flow/flat_timing.sh &
 step utilization openroad -python -exit tests/flow/check_floorplan.py --stage 6_final --levels pdec_core dory_pdec \
-  --partition-odb "$core/6_final.odb"
-step ir python3 tests/power/ir_sum.py
-step tree make tree-reports FLOW_CORES="$top_cores"
+  --partition-odb "$core/6_final.odb" &
+step ir python3 tests/power/ir_sum.py &
+step tree make tree-reports FLOW_CORES=4 &
+wait
 
 # The hand-off takes the netlists and parasitics of both sign-off runs and the reports of the checks above.
 step handoff make handoff RUN="$run"

@@ -40,3 +40,6 @@ export SLEW_MARGIN = 30
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_layers.tcl
+# leaf clock pins that the global route takes round a memory get a buffer of their own before detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_clock_split.tcl
+export GRT_CLOCK_SLEW = 50

@@ -38,6 +38,9 @@ proc buffer_clock_pins {iterms leaf_net name} {
   }
   set parent [[$leaf_driver findITerm A] getNet]
   set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    error "clock buffer: BUFx12_ASAP7_75t_L is not in the loaded libraries"
+  }
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
