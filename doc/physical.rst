@@ -390,18 +390,31 @@ Flow
      - outline, pins, SRAMs, scan flops, taps and grid
    * - ``place-pdec_core``, ``place-dory_pdec``
      - scan chains, placement and repair
+   * - ``route-pdec_core``
+     - the partition routed, with one step after global routing (``grt_clock_split.tcl``): register clock pins
+       whose leaf wire the global route takes round a memory, over 50 ps at SS on the global route's
+       parasitics, get a buffer of their own beside them, driven from the leaf buffer's input net, and setup
+       and hold are repaired again, before the one detailed routing. The tree builder clusters sinks by
+       distance and sees no memory; before this step only the ECO's split and its second full detailed routing
+       mended such pins (two at 96 ps at TT in route-4)
    * - ``eco-pdec_core``
-     - the partition's final database: an ECO on the routed one that gives register clock pins over 60 ps of
-       slew a leaf buffer of their own, repairs slew, capacitance, setup and hold against the extracted
-       parasitics, routes again the nets it touched and their neighbours' and prefixes the via cells of its GDS.
-       Access points are computed before global routing draws the changed nets, detailed routing runs in a
-       session of its own that starts again from the globally routed database after DRT-1231 (at most three
-       times), and the stage fails on a net left unrouted or a violation left after the router's last pass.
-       A sizing stage then extracts the routed database in a session of its own, changes the cell of each
+     - the partition's final database. ``eco_need.tcl`` first extracts the routed base layout and judges what
+       it needs: an SRAM clock pin on a register leaf net, a clock pin over 60 ps at SS or negative setup or
+       hold slack needs new cells and wires, and so the ECO's repair and detailed routing; otherwise the base
+       layout goes to the sizing stage as it is. The ECO gives register clock pins over 60 ps of slew a leaf
+       buffer of their own, repairs slew, capacitance, setup and hold against the extracted parasitics, routes
+       again the nets it touched and their neighbours'. Access points are computed before global routing
+       draws the changed nets, detailed routing runs in a session of its own that starts again from the
+       globally routed database after DRT-1231 (at most three times), and the stage fails on a net left
+       unrouted or a violation left after the router's last pass. Its detailed routing redraws the whole
+       partition (2 h 26 min in signoff-5), which is why it runs only when needed.
+       The sizing stage then extracts the routed database in a session of its own, changes the cell of each
        driver of a net over its slew or capacitance limit without new wires (the same footprint in another
        threshold voltage, or a larger cell whose pins keep every via landing, in the free span of its row),
-       checks setup and hold, and fails on any pin over a limit after a fresh extraction (eco-size-1). It runs
-       again when the content of the routed database or of its scripts changes
+       checks setup and hold, and fails on any pin over a limit after a fresh extraction (eco-size-1). When it
+       fails on the unrepaired base layout, the ECO with its routing runs after all and sizing follows on its
+       database. The stage prefixes the via cells of its GDS and runs again when the content of the routed
+       database or of its scripts changes
    * - ``views-pdec_core``
      - the partition's LEF and one Liberty view for each of the slow, typical and fast corners, each written in
        a session of its own with its copy for the top's clock tree, from the database of ``VIEW_STAGE`` (the ECO's final database by default; 4_cts
@@ -417,7 +430,9 @@ Flow
        ``CHECK_STAGE=3_place CHECK_LEVELS="pdec_core dory_pdec"`` checks both placed levels
 
 A run uses four threads unless ``FLOW_CORES`` gives another count. ``make signoff`` builds the partition with
-twelve and the top with eight, the counts of route-2 and route-3, since the router repeats exactly only at a
-fixed count. The ECO runs at the count it is given (four in route-3).
+fourteen, since its flow runs alone on the machine's fifteen cores, and the top with eight, beside the
+partition's sign-off; the counts are fixed because the router repeats exactly only at a fixed count. The ECO
+runs at the count it is given. After the top's sign-off the project's checks run side by side, each in a
+folder of its own.
 The RTL is read from ``rtl/files.f``, or from every file under ``rtl/`` but the
 SRAM models while that list does not exist, and ``RTL_ROOT`` points the flow at a copy of the checkout.

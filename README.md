@@ -40,11 +40,14 @@ typical-only SRAM views and the specification's SRAM powers, so they are estimat
 
 ## Status
 
-**Signed off at both levels, not yet from an empty build folder.** signoff-6 (commit 0b51a64) ends
-SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed), and `signoff run --release`
-on the same databases ends SIGNOFF PASS at both levels (release-1, `runs/release-1.rst`). The release is 1.0,
-tagged `v1.0` on commit 66c5597, which records these runs; the scripts that build its layout are those of
-0b51a64.
+**Signed off at both levels from one `make signoff` in an empty build folder.** signoff-7
+(`runs/signoff-7.rst`), `make signoff RUN=signoff-7` of commit ee30ccc in a fresh clone, one invocation of
+3 h 03 min, ends SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed); 13 of the 15
+steps of `flow/signoff.sh` pass, and the two that fail are the listed misses below. Its figures: partition
+setup +35.9 ps and hold +14.6 ps, top setup +19.2 ps and hold +17.5 ps (`runs/signoff.csv`). The targets table
+above still gives signoff-6's figures (commit 0b51a64), whose layout was built in pieces; signoff-7's per-corner
+hold, `hclk` and shift figures were not read out this session. The release is 1.0, tagged `v1.0` on commit
+66c5597, which records signoff-6 and release-1; its layout scripts are those of 0b51a64.
 
 What stays open:
 
@@ -56,15 +59,17 @@ What stays open:
   partition's scan chains end on flops without reset, and their clamps open with the others. The run fails
   on it (powerdown-1); every functional output and always-on flop is known. A user who needs known scan
   outputs in functional mode gates them with `scan_mode` in the SoC.
-- signoff-6 reused the partition's routed base stages of signoff-4 and the routed ECO database of signoff-5
-  from the same folder; the sizing stage, the views, the top and everything after ran anew. One `make
-  signoff` from an empty build folder, which takes the partition's ECO through a full detailed route again
-  (2 h 26 min in signoff-5), has not been run on this commit.
+- The gate-level four-state run of signoff-7 also reports 89 always-on flops unknown during the first 31 ns of
+  the reset handshake (`u_queue` pointers and their synchronizers), which powerdown-1 did not show; not traced.
+- The ECO stage's verdict (`flow/scripts/eco_need.tcl`) counts pins on every clock net, while the ECO splits
+  only register leaf nets: in signoff-7 it routed for 21 clock pins over 60 ps at SS that the ECO did not
+  touch and that sign-off passed at TT (signoff-7); the routing was needed anyway for 9 slew nets.
 - Sign-off's DRC judges a draw of 46 of the partition's 228 windows. The two cells that the sizing stage
   changed were also checked with the kit's KLayout deck on clips around them (`tests/flow/clip_drc.py`): no
   M1, V1 or M2 marker beside either (eco-size-1).
-- The ECO stage's detailed routing draws the whole partition again, however small the change (2 h 26 min in
-  signoff-5); the routed partition holds 6,498 hold buffers (signoff-6's tree report), most of which
+- The ECO stage's detailed routing starts with a pass over the whole partition (44 min 51 s in signoff-7, 2 h
+  26 min in signoff-5); register clock pins that the global route takes round a memory now get their own
+  buffer before the one detailed routing (eco-need-1, signoff-7); the routed partition holds 6,498 hold buffers (signoff-6's tree report), most of which
   drive scan inputs (6,180 of 6,404 in cts-3), since the hold margin of 20 ps exceeds the scan hop; the SLVT clock
   buffers of cts-3 were not adopted.
 
