@@ -334,6 +334,9 @@ module dory_pdec (
     .uci_reject       (core_uci_reject)
   );
 
-  assign scan_out = {2'b00, iso_scan_out};
+  // The partition's scan outputs reach the ports only in scan mode. Its chains end on flops without reset, so
+  // with the clamps open in functional mode the ports would follow those flops (unknown after power-up in the
+  // gate-level four-state run). Gated after the clamps, which stay the partition outputs' only loads.
+  assign scan_out = {2'b00, iso_scan_out & {14{scan_mode}}};
 
 endmodule

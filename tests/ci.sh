@@ -52,7 +52,7 @@ flow() {
     --early build/flow/dory_pdec/results/asap7/dory_pdec/base/1_2_yosys.v
 }
 
-steps=(venv vectors model-tests unit-decoder unit-front unit-top fourstate ir-cases route-log function-pdec_core
+steps=(venv vectors model-tests unit-decoder unit-front unit-top fourstate ir-cases route-log scan-cases function-pdec_core
        function-dory_pdec
        place-pdec_core early-pdec_core synth-dory_pdec floorplan-targets early-dory_pdec)
 
@@ -69,6 +69,7 @@ step unit-top bash tests/unit/top/run.sh
 step fourstate bash tests/fourstate/run.sh
 step ir-cases ir_cases
 step route-log bash tests/flow/route_log.sh
+step scan-cases bash tests/scan/cases.sh
 step function-pdec_core sign signoff/pdec_core.toml build/signoff/ci_function_pdec_core \
   --only lock,design,bench,coverage,mutants
 step function-dory_pdec sign signoff/dory_pdec.toml build/signoff/ci_function_dory_pdec \

@@ -504,6 +504,23 @@ def trace_chains(design, width):
             net = design.pin_net(driver[1], cell.inputs[0])
         return None
 
+    def plain_port(net, limit=64):
+        # the port behind a net, through buffers and inverters only
+        for _ in range(limit):
+            driver, _ = step_back(net)
+            if driver is None:
+                return None
+            if driver[0] == "port":
+                return driver[1]
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            cell = lib.get(design.instances[driver[1]][0])
+            if cell is None or cell.storage or cell.clock_gate or len(cell.inputs) != 1:
+                return None
+            net = design.pin_net(driver[1], cell.inputs[0])
+        return None
+
     chains = []
     for chain in range(width):
         flops, gates, parity = [], [], 0
@@ -557,6 +574,14 @@ def trace_chains(design, width):
                     upstream = design.pin_net(instance, candidate)
                     if kind != "gate" or len(cell.inputs) == 1 or plain_upstream(upstream) is not None:
                         followed.append((candidate, kind, inverts, upstream))
+                if not followed:
+                    # a gate opened by scan_mode alone (the scan-mode gate after a clamp): follow its other input
+                    for candidate in cell.inputs:
+                        kind, inverts = transfer(cell, pin, candidate)
+                        sides = [p for p in cell.inputs if p != candidate]
+                        if kind == "gate" and all(plain_port(design.pin_net(instance, p)) == "scan_mode"
+                                                  for p in sides):
+                            followed.append((candidate, kind, inverts, design.pin_net(instance, candidate)))
                 if len(followed) == 1:
                     candidate, kind, inverts, upstream = followed[0]
                     parity ^= inverts

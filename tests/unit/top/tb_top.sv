@@ -715,6 +715,17 @@ module tb_top;
     dut.u_core.garbage = 1'b0;
     #(DRIVE);
     power_on();
+    // with the partition on and its clamps open, its scan outputs reach the ports only in scan mode
+    force dut.core_scan_out = 14'h3FFF;
+    #(DRIVE);
+    check("scan outputs at 0 in functional mode with the clamps open",
+          !dut.u_power.clamp_en && (scan_out == 16'd0));
+    scan_mode = 1'b1;
+    #(DRIVE);
+    check("scan outputs follow the partition in scan mode with the clamps open", scan_out == 16'h3FFF);
+    scan_mode = 1'b0;
+    release dut.core_scan_out;
+    #(DRIVE);
   endtask
 
   task automatic test_resync();

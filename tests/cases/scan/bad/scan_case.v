@@ -1,0 +1,22 @@
+// Test input written for the scan tracer (tests/scan/cases.sh): one chain of two scan flops that leaves
+// through a clamp AND2, whose enable comes from logic, and then through an AND2 opened by clamp_en instead of scan_mode
+// (a broken copy of the passing case). The tracer must reject the chain.
+module scan_case (clk, scan_en, scan_mode, clamp_en, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input scan_mode;
+  input clamp_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire q0;
+  wire q1;
+  wire nclamp;
+  wire pass;
+  wire clamped;
+  SDFHx1_ASAP7_75t_R f0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(q0));
+  SDFHx1_ASAP7_75t_R f1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(q0), .QN(q1));
+  INVx1_ASAP7_75t_R u_inv (.A(clamp_en), .Y(nclamp));
+  OR2x2_ASAP7_75t_R u_pass (.A(nclamp), .B(scan_mode), .Y(pass));
+  AND2x2_ASAP7_75t_R u_clamp (.A(q1), .B(pass), .Y(clamped));
+  AND2x2_ASAP7_75t_R u_gate (.A(clamped), .B(clamp_en), .Y(scan_out[0]));
+endmodule

@@ -111,7 +111,7 @@ The test command is
 
 which runs `tests/ci.sh`: the model tests, the unit benches, the four-state run, the drop sum on its generated
 test inputs (one passing, one truncated), the ECO router-log check on its written logs (one passing, two that
-must fail), sign-off's function checks
+must fail), the scan tracer on its written cases (one passing, one that must fail), sign-off's function checks
 (lock, design, bench, coverage, mutants) at both levels, the partition through global placement with its
 constraint and supply checks, sign-off's early checks at both levels, and the floorplan and scan check.
 
@@ -119,7 +119,7 @@ The project's own checks of what sign-off does not judge, each of which was seen
 
 | Script | Checks |
 |---|---|
-| `tests/scan/run.sh` | traces and shifts every scan chain of a gate netlist (top with the partition linked in) |
+| `tests/scan/run.sh` | traces and shifts every scan chain of a gate netlist (top with the partition linked in); `tests/scan/cases.sh` runs it on the written cases in `tests/cases/scan` |
 | `tests/fourstate/run.sh` | partition unknown for 2,000 cycles: no unknown in always-on flops or outputs, clamps, wake; on the RTL, or with `--netlist TOP PARTITION` on gate netlists |
 | `tests/power/check_clamps.py` | every partition output of the routed top reaches only its clamp, enabled from an always-on flop |
 | `tests/power/check_upf.py` | every name in `power/dory_pdec.upf` exists in the RTL and the netlist, one clamp per output |
