@@ -425,7 +425,8 @@ through all 16 chains on signoff-6's sign-off netlists.
 
 In shift mode both clock pins carry the 100 MHz scan clock with ``scan_en`` and ``scan_mode`` at 1. ``scan_en``
 opens every clock gate, and ``scan_mode`` holds the clamps transparent, so chains 0 to 13 reach
-``scan_out[13:0]`` through them. VDD_DEC must be on to shift chains 0 to 13. The project's scan check shifts
+``scan_out[13:0]`` through them and through an AND with ``scan_mode`` after each clamp, which holds those
+outputs at 0 in functional mode. VDD_DEC must be on to shift chains 0 to 13. The project's scan check shifts
 the chains without delays and without a capture cycle, so capture and ATPG patterns are the SoC's.
 
 

@@ -234,7 +234,8 @@ external input or output delay, from the clock port, that the block meets at its
      - 16
      - both
      - 10 ns
-     - Chain outputs. Bits 13:0 pass through the clamps.
+     - Chain outputs. Bits 13:0 pass through the clamps and then an AND with ``scan_mode``, so they are 0
+       in functional mode.
 
 In shift mode both clock ports carry the 100 MHz scan clock and ``scan_en`` and ``scan_mode`` are 1.
 ``scan_mode`` must be 0 in functional operation.

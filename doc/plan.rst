@@ -892,14 +892,16 @@ The design has full scan in 16 chains, shifted at 100 MHz, and no chain crosses 
 
 The partition declares ``scan_in[13:0]``, ``scan_out[13:0]``, ``scan_en`` and ``scan_mode`` in its
 RTL, with ``scan_out`` tied to 0 until the chains are stitched. The top drives
-``scan_out[13:0]`` from the partition's outputs through their clamps and ties ``scan_out[15:14]``
+``scan_out[13:0]`` from the partition's outputs through their clamps and then an AND with
+``scan_mode``, so that they are 0 in functional mode, and ties ``scan_out[15:14]``
 in RTL. The project's own script swaps flops for scan flops after the floorplan and stitches the
 chains by location after global placement, because the flow's scan_replace fails on ASAP7. No
 chain ends on the first stage of a synchronizer. In scan mode the clamp enables are forced
 inactive and ``scan_en`` opens every clock gate through its test enable.
 
 ``tests/scan/run.sh`` simulates shift on a gate netlist of either level. It traces every chain
-backwards from its ``scan_out`` through buffers, clamps and each scan flop's SI to its ``scan_in``,
+backwards from its ``scan_out`` through buffers, clamps, gates opened by ``scan_mode`` alone and each
+scan flop's SI to its ``scan_in``,
 takes the inversion of each stage from the Liberty functions (SDFH has only QN), and requires the
 traced order to equal the stitch's listing, every scan flop to be on a chain and every chain to
 stay on one clock. Icarus then shifts a flush and a pseudo-random sequence through all chains at

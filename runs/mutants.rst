@@ -50,3 +50,21 @@ Survivors that no port-level test reaches, with the reason found for each:
 
 These reasons were worked out by reading the RTL and, for the matcher hazard, by an enumeration script
 under build/; they are not proofs by the tool.
+
+After the scan-output gate (commit 45b231c)
+-------------------------------------------
+
+Commit 45b231c adds an AND with ``scan_mode`` after the clamps of the partition's scan outputs. Sign-off's
+draw at the top on that commit (``signoff run signoff/dory_pdec.toml --only lock,design,bench,coverage,mutants``)
+passes with 26 of 30 (86.7 %) and 18 of 20 (90.0 %) caught. The new survivor is in the new gate:
+
+.. code-block:: text
+
+   survivor 30 (all): rtl/dory_pdec.sv:340: u_clamps.scan_mode stuck at 1 in 'iso_scan_out & {14{scan_mode}}',
+   in the logic of scan_out (Yosys's $and, pin B, bit 10 of 14)
+
+No test of the RTL can catch it: the partition's RTL ties its ``scan_out`` to 0 until the flow stitches the
+chains, so the gate's other input is 0 in every RTL run, and the top-level bench, which the draw runs, has the
+partition's RTL inside. The top's unit bench, whose partition stub drives its scan outputs, fails on this
+mutant: its check "scan outputs at 0 in functional mode with the clamps open" failed on the RTL before the gate
+(which behaves as the mutant), and the gate-level four-state run reads ``scan_out`` on the stitched netlists.
