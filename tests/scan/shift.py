@@ -485,41 +485,34 @@ def trace_chains(design, width):
             return None, "undriven" if not net.startswith("'") else f"tied to {net[1:]}"
         return driver, None
 
-    def plain_upstream(net, limit=64):
-        # the first scan flop or scan_in port behind a net, through buffers and inverters only
+    def plain_driver(net, limit=64):
+        # the first driver behind a net that is not a buffer, an inverter or an assign
         for _ in range(limit):
             driver, _ = step_back(net)
-            if driver is None:
-                return None
-            if driver[0] == "port":
-                return driver if driver[1].startswith("scan_in[") else None
+            if driver is None or driver[0] == "port":
+                return driver
             if driver[0] == "assign":
                 net = driver[1]
                 continue
             cell = lib.get(design.instances[driver[1]][0])
-            if is_scan_flop(cell):
-                return driver
             if cell is None or cell.storage or cell.clock_gate or len(cell.inputs) != 1:
-                return None
+                return driver
             net = design.pin_net(driver[1], cell.inputs[0])
         return None
 
-    def plain_port(net, limit=64):
+    def plain_upstream(net):
+        # the first scan flop or scan_in port behind a net, through buffers and inverters only
+        driver = plain_driver(net)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return driver if driver[1].startswith("scan_in[") else None
+        return driver if is_scan_flop(lib.get(design.instances[driver[1]][0])) else None
+
+    def plain_port(net):
         # the port behind a net, through buffers and inverters only
-        for _ in range(limit):
-            driver, _ = step_back(net)
-            if driver is None:
-                return None
-            if driver[0] == "port":
-                return driver[1]
-            if driver[0] == "assign":
-                net = driver[1]
-                continue
-            cell = lib.get(design.instances[driver[1]][0])
-            if cell is None or cell.storage or cell.clock_gate or len(cell.inputs) != 1:
-                return None
-            net = design.pin_net(driver[1], cell.inputs[0])
-        return None
+        driver = plain_driver(net)
+        return driver[1] if driver is not None and driver[0] == "port" else None
 
     chains = []
     for chain in range(width):

@@ -1,6 +1,7 @@
 // Test input written for the scan tracer (tests/scan/cases.sh): one chain of two scan flops that leaves
 // through a clamp AND2, whose enable comes from logic, and then through an AND2 opened by scan_mode, as the
-// top's scan outputs of the partition's chains are built. The tracer must follow it and the chain must shift.
+// top's scan outputs of the partition's chains are built. The tracer must follow it and the chain must shift;
+// tests/scan/cases.sh also makes a broken copy whose gate clamp_en opens, which the tracer must reject.
 module scan_case (clk, scan_en, scan_mode, clamp_en, scan_in, scan_out);
   input clk;
   input scan_en;
