@@ -89,7 +89,11 @@ came after the freeze for a reason from sign-off's `rtl` report of signoff-3: th
 unpaired, `u_ctrl.u_params.n2[1:0]`, because they read the low bits of `k_times8_less`, which are always 111,
 have no reset, and were tied to 1 by synthesis. The parameter unit now stores k - 1 and appends the three
 ones, so every stored bit carries information. The unit and top-level benches passed with it before the
-layout was built again. Nothing else in the RTL changed. A later change needs a reason from a report, a review
+layout was built again. A third change came after the freeze for a failing test: the gate-level four-state run of signoff-6
+and signoff-7 read the top's `scan_out[2]` unknown in functional mode, because the partition's chains end on flops
+without reset and their clamps open in functional mode. The top now gates `scan_out[13:0]` with `scan_mode`
+after the clamps (commit 45b231c); the unit, top-level and four-state benches passed with it before the layout was
+built again. Nothing else in the RTL changed. A later change needs a reason from a report, a review
 or a failing test.
 
 **Release 1.0** is the tag `v1.0` on commit 66c5597 (`runs/release-1.rst`). Its hand-off (`make handoff
