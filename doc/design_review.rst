@@ -81,7 +81,7 @@ are steps of CI (``make ci``), which passed in a run of ``.ci/run`` on a clean c
      - ``core_rst`` forces every partition clock gate open, and every partition output comes from a
        flop reset by ``core_rst``.
      - bench ``power``; four-state run (``tests/fourstate/run.sh``, mutants gate_reset and no_reset)
-     - bench ``power`` passes; the four-state run on the RTL passes and rejects both mutants. On signoff-6's routed netlists every functional partition output is known when the clamps open; the run fails on one partition scan output, which reaches the top's ``scan_out[2]`` unknown in functional mode (listed miss, see the integration notes)
+     - bench ``power`` passes; the four-state run on the RTL passes and rejects both mutants. On signoff-8's routed netlists every functional partition output is known when the clamps open and the top's ``scan_out`` is held at 0 in functional mode by the ``scan_mode`` gate after the clamps; the run fails on the clamp output of one partition scan output, unknown as the clamps open because its chain ends on a flop without reset (listed miss, see the integration notes)
    * - R8
      - medium
      - A mask built during a table load uses a table that is neither old nor new, and with CRC-6 a
@@ -116,8 +116,9 @@ are steps of CI (``make ci``), which passed in a run of ``.ci/run`` on a clean c
      - flat timing and its clock report (``tests/flow/flat_timing.sh``); 143 ps across the boundary in
        signoff-1 and 142 ps in signoff-3. The top's tree now balances the partition's clock pin to its
        port-facing registers (cts-top-2)
-     - boundary skew 21.1 ps at SS and 15.7 ps at FF against 50, met; the partition's own spread (45.3 ps
-       at SS against 40) and insertion (327.7 ps against 300) are missed and listed as pending (signoff-6)
+     - boundary skew 23.6 ps at SS and 20.3 ps at FF against 50, met; the partition's own spread (45.4 ps
+       at SS, 41.7 ps at FF, against 40) and insertion (326.8 ps against 300) are missed and listed as pending
+       (signoff-8)
    * - R12
      - medium
      - One VDD_AON bump for a 174 um strip reads 3.1 to 4.8% of drop against 2.4%.

@@ -512,12 +512,12 @@ or outside every check that was run.
   have. The SoC must replace that call with its own reference to the mean clock arrival.
 - The read-back in ``make handoff`` checks names, directions and supply layers. It does not compare the
   abstract's geometry with the GDS.
-- On signoff-6's routed netlists the four-state run fails on one output: the top's ``scan_out[2]`` is unknown
-  in functional mode when the clamps open, because the partition's chains end on flops without reset and the
-  clamps on its scan outputs open with the others (powerdown-1). Every functional output and always-on flop
-  is known, and the codeword after wake equals the model. A user who needs known scan outputs in functional
-  mode must gate them with ``scan_mode`` in the SoC; the block does not. The hand-off carries the run's
-  report.
+- On signoff-8's routed netlists the four-state run fails on the clamp output of the partition's scan output
+  2, which is unknown when the clamps open, because the partition's chains end on flops without reset. The
+  top's ``scan_out[13:0]`` pass an AND with ``scan_mode`` after the clamps, so the ports are 0 in functional
+  mode and that clamp output reaches nothing else. Every output port and always-on flop is known after reset,
+  and the codeword after wake equals the model. The hand-off of release 1.0 (signoff-6) predates this gate and
+  carries that run's report.
 - Scan shift was simulated without delays and without capture, and shift hold rests on timing in the shift
   mode. No ATPG was run.
 - ASAP7 has no antenna rules, so antennas were not checked.

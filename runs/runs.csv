@@ -38,3 +38,5 @@ signoff-6 pdec_core,signoff,28.1,0.0,13.9,,0,12598
 signoff-6 dory_pdec,signoff,36.2,0.0,17.6,,0,731
 signoff-7 pdec_core,signoff,35.9,0.0,14.6,,0,12598
 signoff-7 dory_pdec,signoff,19.2,0.0,17.5,,0,733
+signoff-8 pdec_core,signoff,35.9,0.0,14.6,,0,12598
+signoff-8 dory_pdec,signoff,33.2,0.0,14.5,,0,738

@@ -1,18 +1,18 @@
 name,figure,value
 dory_pdec,bench_codeword_cycles,5238
-dory_pdec,cell_area_um2,732.689
+dory_pdec,cell_area_um2,737.894
 dory_pdec,core_area_um2,30135.8
 dory_pdec,die_area_um2,30135.8
 dory_pdec,excepted_endpoints,778
 dory_pdec,exceptions,16
-dory_pdec,hold_slack_ns,0.01752
+dory_pdec,hold_slack_ns,0.014503
 dory_pdec,max_delays_ns,8.778
 dory_pdec,period_ns,1.176
-dory_pdec,power_mw,62.9402
-dory_pdec,setup_slack_ns,0.019235
-dory_pdec,synth_cells,4647
-dory_pdec,timed_endpoints,3962
-dory_pdec,wire_length_um,41259.3
+dory_pdec,power_mw,62.9334
+dory_pdec,setup_slack_ns,0.033232
+dory_pdec,synth_cells,4677
+dory_pdec,timed_endpoints,3948
+dory_pdec,wire_length_um,40530.4
 pdec_core,bench_codeword_cycles,5238
 pdec_core,cell_area_um2,12598
 pdec_core,core_area_um2,20814.1

@@ -7,77 +7,83 @@ list decoder. The decoder and its SRAMs form the partition `pdec_core` on the sw
 AHB-Lite slave, the descriptor queue, the reliability table and the port stages stay on VDD_AON in a strip
 along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts.
 
-![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-6, make layout-map)](runs/layout.png)
+![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-8, make layout-map)](runs/layout.png)
 
 ## Targets and results
 
-Figures come from signoff-6 (`runs/signoff-6.rst`), `make signoff RUN=signoff-6` of commit 0b51a64: the
-partition's ECO and sizing stages, both levels' views, the top from synthesis to GDS, `signoff run` at both
-levels with `--record` (extracted parasitics at SS, TT and FF, both modes), and the project's own checks. The
-partition's stages up to its routed ECO database were reused from the same folder (signoff-4 and signoff-5),
-so this is not a single run from an empty build folder; see Status. Power and IR figures rest on the
-typical-only SRAM views and the specification's SRAM powers, so they are estimates.
+Figures come from signoff-8 (`runs/signoff-8.rst`): `make signoff RUN=signoff-8` in a fresh clone with an empty
+build folder. The partition was built from empty by the first invocation, of commit 45b231c; the top, after two
+fixes to its placement hook, from an empty folder by the third, of commit cbd5f3c, which also ran both levels'
+sign-off and the project's checks again. It is therefore not one invocation from an empty build folder; see
+Status. Power and IR figures rest on the typical-only SRAM views and the specification's SRAM powers, so they are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +28.1 ps; top +36.2 ps; flat +28.1 ps | signoff-6 |
-| Hold | no negative slack at SS and FF | partition +37.3 ps at SS, +13.9 ps at FF; top +40.6 ps at SS, +17.6 ps at FF; flat +38.7 ps at SS, +13.8 ps at FF | signoff-6 |
-| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +524.1 ps at SS (its worst endpoint is the synchronizer of `core_busy` under its 1.176 ns max delay), hold +47.1 ps at SS and +17.6 ps at FF | signoff-6 |
-| Shift mode | no negative slack | setup at SS: partition +5.11 ns, top +0.52 ns, flat +0.71 ns; hold at FF: partition +13.9 ps, top +17.6 ps, flat +15.9 ps | signoff-6 |
-| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-6 bench, workload |
-| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,444 partition cells in synthesis, 98,658 placed; 103,788 cells in both levels | signoff-6, list-size |
-| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-6 |
-| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-6 |
-| Starting utilization | 52% flat | 52.1% flat, 68.9% in the partition; 54.5% flat after routing | signoff-6 |
-| SLVT share | at most 35% of cells | 23.7% of 103,788 cells in both levels | signoff-6 |
-| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.11%, VSS 2.25%, VDD_AON 1.84%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-6 |
-| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-6 |
-| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes (884 always-on flop bits, 77 clamped bits). Routed netlists: every functional output and always-on flop known, next codeword equal to the model, but the top's `scan_out[2]` is unknown in functional mode (a listed miss) | signoff-6, powerdown-1 |
-| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, chains 14 and 15 of 493 and 346 flops | signoff-6 |
-| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 21.1 ps at SS and 15.7 ps at FF (met); partition insertion 282 to 328 ps (mean 297 ps) and register spread 45.3 ps at SS, 42.2 ps at FF (missed) | signoff-6 |
-| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 90.0% and 90.0% | signoff-6 |
-| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-6 |
+| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +35.9 ps; top +33.2 ps; flat +17.0 ps | signoff-8 |
+| Hold | no negative slack at SS and FF | partition +35.1 ps at SS, +14.6 ps at FF; top +40.9 ps at SS, +14.5 ps at FF; flat +36.7 ps at SS, +11.1 ps at FF | signoff-8 |
+| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +527.8 ps at SS (its worst endpoint is the synchronizer of `core_busy` under its 1.176 ns max delay), hold +40.9 ps at SS and +14.5 ps at FF | signoff-8 |
+| Shift mode | no negative slack | setup at SS: partition +5.11 ns, top +0.53 ns, flat +0.75 ns; hold at FF: partition +14.6 ps, top +14.5 ps, flat +11.1 ps | signoff-8 |
+| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-8 bench, workload |
+| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,444 partition cells in synthesis, 98,659 placed; 103,836 cells in both levels | signoff-8, list-size |
+| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-8 |
+| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-8 |
+| Starting utilization | 52% flat | 52.1% flat, 68.9% in the partition; 54.6% flat after routing | signoff-8 |
+| SLVT share | at most 35% of cells | 23.5% of 103,836 cells in both levels | signoff-8 |
+| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.11%, VSS 2.25%, VDD_AON 1.84%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-8 |
+| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-8 |
+| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes (884 always-on flop bits, 77 clamped bits). Routed netlists: every output port and always-on flop known after reset, `scan_out` held at 0 in functional mode, next codeword equal to the model; but the clamp output of the partition's scan output 2 is unknown when the clamps open (a listed miss) | signoff-8 |
+| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, chains 14 and 15 of 493 and 346 flops | signoff-8 |
+| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 23.6 ps at SS and 20.3 ps at FF (met); partition insertion 281 to 327 ps (mean 296 ps) and register spread 45.4 ps at SS, 41.7 ps at FF (missed) | signoff-8 |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 86.7% and 90.0% | signoff-8 |
+| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-8 |
 
 ## Status
 
-**Signed off at both levels from one `make signoff` in an empty build folder.** signoff-7
-(`runs/signoff-7.rst`), `make signoff RUN=signoff-7` of commit ee30ccc in a fresh clone, one invocation of
-3 h 03 min, ends SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed); 13 of the 15
-steps of `flow/signoff.sh` pass, and the two that fail are the listed misses below. Its figures: partition
-setup +35.9 ps and hold +14.6 ps, top setup +19.2 ps and hold +17.5 ps (`runs/signoff.csv`). The targets table
-above still gives signoff-6's figures (commit 0b51a64), whose layout was built in pieces; signoff-7's per-corner
-hold, `hclk` and shift figures were not read out this session. The release is 1.0, tagged `v1.0` on commit
-66c5597, which records signoff-6 and release-1; its layout scripts are those of 0b51a64.
+**SIGNOFF PASS at both levels; the single run from an empty build folder was not made with the final
+commit.** signoff-8 (`runs/signoff-8.rst`) ends SIGNOFF PASS at `pdec_core` (26 checks passed) and at
+`dory_pdec` (28 passed), and 13 of the 15 steps of `flow/signoff.sh` pass; the two that fail are the listed
+misses below. Its partition was built from an empty folder in one invocation of commit 45b231c (the scan-output
+gate); that invocation's top failed sign-off's `electrical` check on 14 unbuffered `scan_out` ports, and the top
+was then built again from an empty folder, after two fixes to its placement hook, by a third invocation of
+commit cbd5f3c in the same clone. signoff-7 (commit ee30ccc) remains the last single invocation from an empty
+build folder that passed sign-off at both levels. The release is 1.0, tagged `v1.0` on commit 66c5597, which
+records signoff-6 and release-1.
 
 What stays open:
 
-- The partition's clock tree misses two of its targets in flat timing: its registers spread over 45.3 ps at
-  SS against 40, and its latest insertion is 327.7 ps against 300. The cause is the partition's routed tree
+- A single `make signoff` of the final commit from an empty build folder (about 3 h 10 min on this machine) was
+  not run, for lack of session time after the top's fixes.
+- The partition's clock tree misses two of its targets in flat timing: its registers spread over 45.4 ps at
+  SS against 40, and its latest insertion is 326.8 ps against 300. The cause is the partition's routed tree
   (the clock gates' branches and late leaves after routing); three attempts are in cts-3. The item is listed
   in `signoff/pending`, and flat timing (`tests/flow/flat_timing.sh`) fails on it.
-- On the routed netlists the four-state run reads the top's `scan_out[2]` unknown in functional mode: the
-  partition's scan chains end on flops without reset, and their clamps open with the others. The run fails
-  on it (powerdown-1); every functional output and always-on flop is known. A user who needs known scan
-  outputs in functional mode gates them with `scan_mode` in the SoC.
-- The gate-level four-state run of signoff-7 also reports 89 always-on flops unknown during the first 31 ns of
-  the reset handshake (`u_queue` pointers and their synchronizers), which powerdown-1 did not show; not traced.
+- On the routed netlists the four-state run fails on the clamp of the partition's scan output 2, which is
+  unknown when the clamps open, because the partition's chains end on flops without reset. Since commit
+  45b231c the top gates `scan_out[13:0]` with `scan_mode` after the clamps, so the ports stay at 0 in
+  functional mode and that clamp output reaches nothing else; the run still counts it. The fix at the cause,
+  a stitch that ends every partition chain on a flop reset by `core_rst`, needs a new partition layout and was
+  not tried.
+- The gate-level four-state run logs 89 always-on flops unknown in the first 31 ns, during the reset
+  handshake: the descriptor queue's read pointers and their synchronizer, which `status_clear` clears at the
+  handshake's end. The same line comes from the synthesized netlists; the run's checks start after it
+  (signoff-8).
 - The ECO stage's verdict (`flow/scripts/eco_need.tcl`) counts pins on every clock net, while the ECO splits
-  only register leaf nets: in signoff-7 it routed for 21 clock pins over 60 ps at SS that the ECO did not
-  touch and that sign-off passed at TT (signoff-7); the routing was needed anyway for 9 slew nets.
+  only register leaf nets: in signoff-7 and signoff-8 it routed for 21 leaf-buffer inputs over 60 ps at SS on
+  four nets of the register tree's fifth level (up to 92.9 ps), which the ECO cannot split and sign-off passes
+  at TT; the routing was needed anyway for 9 slew nets.
+- Sign-off's mutant draw at the top has one survivor in the new scan-output gate that no RTL test can reach,
+  since the partition's RTL ties its scan outputs to 0 (`runs/mutants.rst`).
 - Sign-off's DRC judges a draw of 46 of the partition's 228 windows. The two cells that the sizing stage
   changed were also checked with the kit's KLayout deck on clips around them (`tests/flow/clip_drc.py`): no
   M1, V1 or M2 marker beside either (eco-size-1).
-- The ECO stage's detailed routing starts with a pass over the whole partition (44 min 51 s in signoff-7, 2 h
-  26 min in signoff-5); register clock pins that the global route takes round a memory now get their own
-  buffer before the one detailed routing (eco-need-1, signoff-7); the routed partition holds 6,498 hold buffers (signoff-6's tree report), most of which
-  drive scan inputs (6,180 of 6,404 in cts-3), since the hold margin of 20 ps exceeds the scan hop; the SLVT clock
-  buffers of cts-3 were not adopted.
+- The ECO stage's detailed routing starts with a pass over the whole partition (44 min 36 s in signoff-8, 2 h
+  26 min in signoff-5); the routed partition holds about 6,500 hold buffers (6,498 in signoff-6's tree report),
+  most of which drive scan inputs (6,180 of 6,404 in cts-3), since the hold margin of 20 ps exceeds the scan hop;
+  the SLVT clock buffers of cts-3 were not adopted.
 
-The way here, run by run, is in `runs/` (signoff-1 to signoff-6, with the route, clock-tree and ECO records
-between them). The last changes: signoff-5's partition failed only on 14 signal slews up to 0.3528 ns
-against 0.32 ns, because the ECO's repair was judged against the base route's parasitics and its detailed
-routing then drew the nets anew. A sizing stage on the routed ECO database now reads the limits against the
-final wires and changes drivers' cells without new wires (two cells in signoff-6; eco-size-1).
+The way here, run by run, is in `runs/` (signoff-1 to signoff-8, with the route, clock-tree and ECO records
+between them).
 
 **RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
 into a register stage (review case R19), which met the ingress budget that signoff-1 missed by 41.6 ps. One
