@@ -33,6 +33,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
+# every chain ends on a flop that core_rst clears, since the clamps open while it holds (scan_stitch.tcl)
+export SCAN_RESET = core_rst
 
 # Five signal pins beside a path memory ended at up to 0.464 ns after extraction at a slew margin of 20 percent
 # (signoff-2).
