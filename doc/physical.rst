@@ -349,7 +349,14 @@ port's buffer, and a port that the flow left without one (it buffers no port tha
      - top
      - the strip's ``hclk`` flops
 
-No chain ends on the first stage of a synchronizer (the register ``stage1`` of ``pdec_sync``). The kit's scan
+No chain ends on the first stage of a synchronizer (the register ``stage1`` of ``pdec_sync``). In the
+partition every chain ends on a flop that ``core_rst`` clears (``SCAN_RESET``), because its scan outputs pass
+the clamps, which open while that reset still holds: the flop nearest the chain's end in its order whose
+register has a synchronous reset over its enable (``$_SDFF_`` or ``$_SDFFE_`` in the name that the flow keeps
+from synthesis) and whose D input is at most six cells from the reset's buffer tree. A dump of signoff-8's
+gate-level four-state run found all 3,727 such flops known when the clamps opened; by the name alone, 408
+unknown flops would have counted. A column without such a flop would take the nearest one of the columns
+further east; no placement so far has needed it, so that branch has not run. The kit's scan
 flop has an inverting output only, so each flop of a chain inverts the bit that it passes on, and a chain of n
 flops delivers a bit inverted n times. The order of each chain is written beside the placed database
 (``scan_chains.txt``, first flop first).

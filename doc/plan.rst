@@ -896,7 +896,9 @@ RTL, with ``scan_out`` tied to 0 until the chains are stitched. The top drives
 ``scan_mode``, so that they are 0 in functional mode, and ties ``scan_out[15:14]``
 in RTL. The project's own script swaps flops for scan flops after the floorplan and stitches the
 chains by location after global placement, because the flow's scan_replace fails on ASAP7. No
-chain ends on the first stage of a synchronizer. In scan mode the clamp enables are forced
+chain ends on the first stage of a synchronizer, and every partition chain ends on a flop that
+``core_rst`` clears, so that the partition's scan outputs are known when the clamps open (since commit
+eb20459). In scan mode the clamp enables are forced
 inactive and ``scan_en`` opens every clock gate through its test enable.
 
 ``tests/scan/run.sh`` simulates shift on a gate netlist of either level. It traces every chain
