@@ -355,8 +355,9 @@ the clamps, which open while that reset still holds: the flop nearest the chain'
 register has a synchronous reset over its enable (``$_SDFF_`` or ``$_SDFFE_`` in the name that the flow keeps
 from synthesis) and whose D input is at most six cells from the reset's buffer tree. A dump of signoff-8's
 gate-level four-state run found all 3,727 such flops known when the clamps opened; by the name alone, 408
-unknown flops would have counted. A column without such a flop would take the nearest one of the columns
-further east; no placement so far has needed it, so that branch has not run. The kit's scan
+unknown flops would have counted. A column without such a flop takes the nearest one of the columns further
+east and hands them its easternmost flop, so that the chains stay balanced: chain 0, the western column of
+matcher lanes, ends on ``u_matcher/beat_read`` that way. The kit's scan
 flop has an inverting output only, so each flop of a chain inverts the bit that it passes on, and a chain of n
 flops delivers a bit inverted n times. The order of each chain is written beside the placed database
 (``scan_chains.txt``, first flop first).

@@ -190,7 +190,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
     # No chain ends on a synchronizer's first stage, whose output would reach scan_out unsynchronized. The
     # stages are found by the register name in pdec_sync. With SCAN_RESET, the chain ends on the flop nearest its
     # end in the chain's order that the reset clears; a column without one takes the nearest such flop of the
-    # columns still to come.
+    # columns still to come, and gives them its easternmost flop in exchange.
     set names [lmap inst $order {$inst getName}]
     if {!$by_reset} {
       set last [lindex [lsearch -all -not -glob $names *stage1*] end]
@@ -211,9 +211,12 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
       if {$best eq ""} {
         error "chain $chain: no flop cleared by $::env(SCAN_RESET) to end it on"
       }
-      set members [lsearch -all -inline -not -exact $members $best]
-      lappend order $best
-      puts "scan: chain $chain ends on [$best getName] from a column further east, which the reset clears"
+      # the column's easternmost flop goes to the next column in exchange, so the chains stay balanced
+      set east [lindex $column end]
+      set members [concat [list $east] [lsearch -all -inline -not -exact $members $best]]
+      set order [concat [lsearch -all -inline -not -exact $order $east] [list $best]]
+      puts "scan: chain $chain ends on [$best getName] from a column further east, which the reset clears,\
+        and hands [$east getName] to the next column"
     } else {
       error "chain $chain: every flop is a synchronizer's first stage"
     }
