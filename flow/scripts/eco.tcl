@@ -45,11 +45,14 @@ dict for {key iterms} $sram_pins {
 }
 puts "eco: [dict size $sram_pins] SRAMs given a clock buffer of their own"
 
-# Register clock pins over the slew limit, where the leaf wire was routed the long way round a memory, get a
-# buffer of their own beside them.
+# Clock pins over the slew limit get a buffer of their own beside them, driven from the net above their
+# driver, so that they keep their place in the tree: register pins where a leaf wire was routed the long way
+# round a memory, and leaf buffers where an upper net of the tree was (clknet_5_5__leaf_clk_regs reached 172 ps
+# at SS in signoff-9's base layout, 60 to 93 ps in signoff-8's, where only leaf nets were split). A clock
+# gate's own net has no buffer to mirror and is left as it is.
 set slow_pins [dict create]
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -71,11 +74,16 @@ dict for {leaf_name iterms} $slow_pins {
     lappend clock_touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
   }
 }
-puts "eco: [dict size $slow_pins] leaf nets with clock pins over $::env(ECO_CLOCK_SLEW) ps split"
+puts "eco: [dict size $slow_pins] clock nets with pins over $::env(ECO_CLOCK_SLEW) ps split: [dict keys $slow_pins]"
 
+# The HB delay cells are free for hold repair alone. Free for repair_design too, they served as slew buffers:
+# in signoff-9 it put an HB1xp67 (load_slew16170) in front of six loads 50 um apart, which read 470 ps after
+# routing, and the sizing stage found no larger cell that kept its wires.
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8
 
 # Only new and resized cells may move. Legalising with every cell free shifted thousands of unchanged cells,
