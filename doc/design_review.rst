@@ -81,7 +81,7 @@ are steps of CI (``make ci``), which passed in a run of ``.ci/run`` on a clean c
      - ``core_rst`` forces every partition clock gate open, and every partition output comes from a
        flop reset by ``core_rst``.
      - bench ``power``; four-state run (``tests/fourstate/run.sh``, mutants gate_reset and no_reset)
-     - bench ``power`` passes; the four-state run on the RTL passes and rejects both mutants. On signoff-8's routed netlists every functional partition output is known when the clamps open and the top's ``scan_out`` is held at 0 in functional mode by the ``scan_mode`` gate after the clamps; the run fails on the clamp output of one partition scan output, unknown as the clamps open because its chain ends on a flop without reset (listed miss, see the integration notes)
+     - bench ``power`` passes; the four-state run on the RTL passes and rejects both mutants. On signoff-8's routed netlists every functional partition output is known when the clamps open and the top's ``scan_out`` is held at 0 in functional mode by the ``scan_mode`` gate after the clamps; the run fails on the clamp output of one partition scan output, unknown as the clamps open because its chain ends on a flop without reset (listed miss, see the integration notes). Since commit eb20459 every partition chain ends on a flop that ``core_rst`` clears; the same run on signoff-9's routed partition (a probe before its sizing stage, which stopped) with signoff-8's top passes, every partition output known as the clamps open. No signed-off layout has that stitch yet
    * - R8
      - medium
      - A mask built during a table load uses a table that is neither old nor new, and with CRC-6 a

@@ -517,7 +517,10 @@ or outside every check that was run.
   top's ``scan_out[13:0]`` pass an AND with ``scan_mode`` after the clamps, so the ports are 0 in functional
   mode and that clamp output reaches nothing else. Every output port and always-on flop is known after reset,
   and the codeword after wake equals the model. The hand-off of release 1.0 (signoff-6) predates this gate and
-  carries that run's report.
+  carries that run's report. Since commit eb20459 every partition chain ends on a flop that ``core_rst``
+  clears; a probe of the same run with signoff-9's routed partition (before its sizing stage, which stopped)
+  and signoff-8's top passed, with every partition output known when the clamps open. No signed-off layout
+  has that stitch yet.
 - Scan shift was simulated without delays and without capture, and shift hold rests on timing in the shift
   mode. No ATPG was run.
 - ASAP7 has no antenna rules, so antennas were not checked.

@@ -40,38 +40,44 @@ estimates.
 
 ## Status
 
-**SIGNOFF PASS at both levels; the single run from an empty build folder was not made with the final
-commit.** signoff-8 (`runs/signoff-8.rst`) ends SIGNOFF PASS at `pdec_core` (26 checks passed) and at
+**SIGNOFF PASS at both levels for signoff-8's layouts; the partition of the final commit has not been
+signed off.** signoff-8 (`runs/signoff-8.rst`) ends SIGNOFF PASS at `pdec_core` (26 checks passed) and at
 `dory_pdec` (28 passed), and 13 of the 15 steps of `flow/signoff.sh` pass; the two that fail are the listed
 misses below. Its partition was built from an empty folder in one invocation of commit 45b231c (the scan-output
 gate); that invocation's top failed sign-off's `electrical` check on 14 unbuffered `scan_out` ports, and the top
 was then built again from an empty folder, after two fixes to its placement hook, by a third invocation of
-commit cbd5f3c in the same clone. signoff-7 (commit ee30ccc) remains the last single invocation from an empty
-build folder that passed sign-off at both levels. The release is 1.0, tagged `v1.0` on commit 66c5597, which
-records signoff-6 and release-1.
+commit cbd5f3c in the same clone. Since then the partition's scan stitch ends every chain on a flop that
+`core_rst` clears (commits eb20459 and f74350e), and signoff-9 (`runs/signoff-9.rst`), the single
+`make signoff` of f74350e from an empty build folder, stopped in the partition's ECO sizing stage, so no step
+after the partition's flow ran. Two ECO fixes followed (commit f7b1922). SIGNOFF_NINE_PROBE signoff-7 (commit
+ee30ccc) remains the last single invocation from an empty build folder that passed sign-off at both levels.
+The release is 1.0, tagged `v1.0` on commit 66c5597, which records signoff-6 and release-1.
 
 What stays open:
 
-- A single `make signoff` of the final commit from an empty build folder (about 3 h 10 min on this machine) was
-  not run, for lack of session time after the top's fixes.
+- A single `make signoff` of the final commit from an empty build folder (about 3 h 10 min on this machine) has
+  not passed: signoff-9, of commit f74350e, stopped after 2 h 12 min when the sizing stage after the routed
+  ECO found no cell for an HB1xp67 slew buffer that the ECO had made (470 ps in RVT against 310.4). The ECO
+  fixes of commit f7b1922 came after it and have not run in a whole `make signoff`.
 - The partition's clock tree misses two of its targets in flat timing: its registers spread over 45.4 ps at
   SS against 40, and its latest insertion is 326.8 ps against 300. The cause is the partition's routed tree
   (the clock gates' branches and late leaves after routing); three attempts are in cts-3. The item is listed
   in `signoff/pending`, and flat timing (`tests/flow/flat_timing.sh`) fails on it.
-- On the routed netlists the four-state run fails on the clamp of the partition's scan output 2, which is
-  unknown when the clamps open, because the partition's chains end on flops without reset. Since commit
-  45b231c the top gates `scan_out[13:0]` with `scan_mode` after the clamps, so the ports stay at 0 in
-  functional mode and that clamp output reaches nothing else; the run still counts it. The fix at the cause,
-  a stitch that ends every partition chain on a flop reset by `core_rst`, needs a new partition layout and was
-  not tried.
+- On signoff-8's routed netlists the four-state run fails on the clamp of the partition's scan output 2, which
+  is unknown when the clamps open, because that chain ends on a flop without reset. Since commit 45b231c the top
+  gates `scan_out[13:0]` with `scan_mode` after the clamps, so the ports stay at 0 in functional mode and that
+  clamp output reaches nothing else; the run still counts it. The stitch of commit eb20459 ends every partition
+  chain on a flop that `core_rst` clears. With signoff-9's routed partition (the ECO's routed database, before
+  the sizing stage that stopped) and signoff-8's top, the gate-level run passed as a probe, with every partition
+  output known when the clamps open; no signed-off layout has that stitch yet.
 - The gate-level four-state run logs 89 always-on flops unknown in the first 31 ns, during the reset
   handshake: the descriptor queue's read pointers and their synchronizer, which `status_clear` clears at the
   handshake's end. The same line comes from the synthesized netlists; the run's checks start after it
   (signoff-8).
-- The ECO stage's verdict (`flow/scripts/eco_need.tcl`) counts pins on every clock net, while the ECO splits
-  only register leaf nets: in signoff-7 and signoff-8 it routed for 21 leaf-buffer inputs over 60 ps at SS on
-  four nets of the register tree's fifth level (up to 92.9 ps), which the ECO cannot split and sign-off passes
-  at TT; the routing was needed anyway for 9 slew nets.
+- Until commit f7b1922 the ECO split only register leaf nets, while its verdict (`flow/scripts/eco_need.tcl`)
+  counted pins on every clock net: signoff-8 kept 21 leaf-buffer inputs up to 92.9 ps at SS on four
+  fifth-level nets (sign-off passes them at TT), and signoff-9's base layout 37 pins up to 172.4 ps on five
+  nets above the leaves. The ECO now splits any clock net; this has run only as a probe (signoff-9's record).
 - Sign-off's mutant draw at the top has one survivor in the new scan-output gate that no RTL test can reach,
   since the partition's RTL ties its scan outputs to 0 (`runs/mutants.rst`).
 - Sign-off's DRC judges a draw of 46 of the partition's 228 windows. The two cells that the sizing stage
@@ -82,7 +88,7 @@ What stays open:
   most of which drive scan inputs (6,180 of 6,404 in cts-3), since the hold margin of 20 ps exceeds the scan hop;
   the SLVT clock buffers of cts-3 were not adopted.
 
-The way here, run by run, is in `runs/` (signoff-1 to signoff-8, with the route, clock-tree and ECO records
+The way here, run by run, is in `runs/` (signoff-1 to signoff-9, with the route, clock-tree and ECO records
 between them).
 
 **RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
