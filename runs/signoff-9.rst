@@ -99,7 +99,44 @@ Both in ``flow/scripts/eco.tcl``:
   repairs together, a mismatch that signoff-8 recorded;
 * the HB delay cells are barred while ``repair_design`` and setup repair run, and freed again for hold repair.
 
-PROBE_RESULTS
+The probe ran ``eco.tcl`` of commit f7b1922 on copies of this run's base layout and its extraction
+(``6_1_fill.odb``, ``base.spef``), then ``eco_route.tcl`` and the sizing stage, each as the flow calls it, in
+a work folder of its own:
+
+.. code-block:: text
+
+   eco: 0 SRAMs given a clock buffer of their own
+   eco: 5 clock nets with pins over 60 ps split: delaynet_4_clk delaynet_3_clk clknet_5_6__leaf_clk_regs clknet_5_5__leaf_clk_regs clknet_5_3__leaf_clk_regs
+   [INFO RSZ-0034] Found 13 slew violations.
+   [INFO RSZ-0038] Inserted 9 buffers in 14 nets.
+   [INFO RSZ-0046] Found 22 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 25 hold buffers.
+   eco: 5977 nets rerouted
+
+Against the database before it, the ECO added five ``BUFx12`` clock buffers (``clkbuf_eco_1`` to ``_5``),
+25 ``HB4xp67`` hold buffers, nine slew buffers (BUFx2 to BUFx16f, no HB cell; ``u_decoder/load_slew16170``
+is now a ``BUFx2_ASAP7_75t_L``) and resized one inverter. Its global routing reported worst slack +8.26 ps
+setup and +8.22 ps hold. The run's own ECO rerouted 2,081 nets; the new clock buffers' nets and their
+neighbours bring the count to 5,977. A first detailed routing at four threads was stopped after its first
+iteration (29 min 15 s, 41,692 violations, the same CPU time as the run's own first iteration at 14 threads)
+and started again at 14 threads: first iteration 10 min 50 s to 41,692 violations, against 9 min 33 s to
+42,518 in the run's ECO.
+
+Its detailed routing converged as the run's had: 41,692, 9,172, 314, 20, 4, 4 and 0 violations, 48 min 28 s
+at 14 threads (the run's: 43 min 12 s). The sizing stage then stopped again, on another driver:
+
+.. code-block:: text
+
+   eco size: 12 pins over a limit, worst setup slack 16.642909339447655, worst hold slack 10.956999240624796
+   eco size: u_decoder/g_path\[3\].u_path/wire15882 BUFx3_ASAP7_75t_R -> BUFx3_ASAP7_75t_SL: worst slew 301.0 (target 310.4), setup 16.6, hold 11.0
+   eco size: u_decoder/g_path\[0\].u_path/place8331 BUFx5_ASAP7_75t_L -> BUFx5_ASAP7_75t_SL: worst slew 314.9 (target 310.4), setup 16.6, hold 11.0, rejected
+   Error: eco_size.tcl, 164 eco size: no cell for u_decoder/g_path\[0\].u_path/place8331 (BUFx5_ASAP7_75t_L) meets the slew target 310.4 without new wires
+
+``place8331`` is a placement buffer of the base layout, not a cell that the ECO made; its SLVT form misses the
+stage's target by 4.5 ps, and no larger buffer fits its row. So the HB fix removed the first stop, and the
+ECO's slew repair (10% margin against global-route parasitics) still leaves pins that only new wires can mend
+after detailed routing. The probe's layout was not signed off, and the clock slews of the split nets were not
+read after routing. Both ECO changes stay in the flow; whether a whole run passes the sizing stage is open.
 
 Four-state run on the new stitch
 --------------------------------

@@ -49,7 +49,8 @@ was then built again from an empty folder, after two fixes to its placement hook
 commit cbd5f3c in the same clone. Since then the partition's scan stitch ends every chain on a flop that
 `core_rst` clears (commits eb20459 and f74350e), and signoff-9 (`runs/signoff-9.rst`), the single
 `make signoff` of f74350e from an empty build folder, stopped in the partition's ECO sizing stage, so no step
-after the partition's flow ran. Two ECO fixes followed (commit f7b1922). SIGNOFF_NINE_PROBE signoff-7 (commit
+after the partition's flow ran. Two ECO fixes followed (commit f7b1922), which have run only as a probe on signoff-9's base layout
+(`runs/signoff-9.rst`). signoff-7 (commit
 ee30ccc) remains the last single invocation from an empty build folder that passed sign-off at both levels.
 The release is 1.0, tagged `v1.0` on commit 66c5597, which records signoff-6 and release-1.
 
@@ -58,7 +59,10 @@ What stays open:
 - A single `make signoff` of the final commit from an empty build folder (about 3 h 10 min on this machine) has
   not passed: signoff-9, of commit f74350e, stopped after 2 h 12 min when the sizing stage after the routed
   ECO found no cell for an HB1xp67 slew buffer that the ECO had made (470 ps in RVT against 310.4). The ECO
-  fixes of commit f7b1922 came after it and have not run in a whole `make signoff`.
+  fixes of commit f7b1922 came after it and have not run in a whole `make signoff`. A probe of them on
+  signoff-9's base layout routed to 0 violations, and its sizing stage then stopped on a placement buffer
+  (`place8331`, 314.9 ps at best against 310.4), so the ECO's slew repair before detailed routing still
+  leaves pins that need new wires.
 - The partition's clock tree misses two of its targets in flat timing: its registers spread over 45.4 ps at
   SS against 40, and its latest insertion is 326.8 ps against 300. The cause is the partition's routed tree
   (the clock gates' branches and late leaves after routing); three attempts are in cts-3. The item is listed
