@@ -409,8 +409,11 @@ Flow
      - the partition's final database. ``eco_need.tcl`` first extracts the routed base layout and judges what
        it needs: an SRAM clock pin on a register leaf net, a clock pin over 60 ps at SS or negative setup or
        hold slack needs new cells and wires, and so the ECO's repair and detailed routing; otherwise the base
-       layout goes to the sizing stage as it is. The ECO gives register clock pins over 60 ps of slew a leaf
-       buffer of their own, repairs slew, capacitance, setup and hold against the extracted parasitics, routes
+       layout goes to the sizing stage as it is. The ECO gives clock pins over 60 ps of slew on any clock net
+       a buffer of their own beside them, driven from the net above their driver; moves signal load pins over
+       288 ps (90 percent of the library's 320 ps limit, behind a driver inside it) behind a buffer halfway
+       along their wire, since repair_design leaves slew that grows along a wire as it is; repairs slew,
+       capacitance, setup and hold against the extracted parasitics (the HB delay cells for hold only); routes
        again the nets it touched and their neighbours'. Access points are computed before global routing
        draws the changed nets, detailed routing runs in a session of its own that starts again from the
        globally routed database after DRT-1231 (at most three times), and the stage fails on a net left
@@ -421,7 +424,8 @@ Flow
        threshold voltage, or a larger cell whose pins keep every via landing, in the free span of its row),
        checks setup and hold, and fails on any pin over a limit after a fresh extraction (eco-size-1). When it
        fails on the unrepaired base layout, the ECO with its routing runs after all and sizing follows on its
-       database. The stage prefixes the via cells of its GDS and runs again when the content of the routed
+       database. When it fails on the routed ECO's database, one more round of the ECO repairs that database
+       against its own extraction and routes again, and sizing follows once more. The stage prefixes the via cells of its GDS and runs again when the content of the routed
        database or of its scripts changes
    * - ``views-pdec_core``
      - the partition's LEF and one Liberty view for each of the slow, typical and fast corners, each written in

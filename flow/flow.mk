@@ -63,6 +63,9 @@ final-pdec_core: route-pdec_core
 CORE_FINAL = $(FLOW_BUILD)/pdec_core/results/asap7/pdec_core/eco
 # clock pins over this slew at SS (ps) get a buffer of their own; sign-off's limit is 60 ps at TT
 ECO_CLOCK_SLEW = 60
+# signal load pins over this slew at SS (ps), behind a driver inside it, get a buffer halfway along their wire;
+# 90 percent of the library's 320 ps limit, the margin that the ECO's repair_design keeps
+ECO_WIRE_SLEW = 288
 ECO_SIZE_INPUTS = $(FLOW_DIR)/scripts/eco_size_extract.tcl $(FLOW_DIR)/scripts/eco_size.tcl \
                   $(FLOW_DIR)/scripts/eco_size_check.tcl $(FLOW_DIR)/scripts/eco_size_util.tcl \
                   $(FLOW_DIR)/scripts/route_check.tcl
@@ -70,15 +73,19 @@ fill-pdec_core: route-pdec_core
 	$(ORFS_CORE) $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc
 
 # the ECO's repair and its detailed routing, which writes the variant's 6_1_routed
-ECO_ROUTE = \
-	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_SPEF=$(CORE_FINAL)/base.spef ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
+# (ECO_ROUND_2 does the same from the routed database of a first round, against its own extraction)
+ECO_ROUTE = $(call eco_route_round,6_1_fill,$(CORE_FINAL)/base.spef,)
+ECO_ROUND_2 = $(call eco_route_round,6_1_round1,$(CORE_FINAL)/6_1_round1.spef,_round2)
+eco_route_round = \
+	rm -f $(CORE_FINAL)/eco_free_cells.txt && \
+	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=eco$(3) \
+	  ECO_INPUT=$(1) ECO_SPEF=$(2) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_WIRE_SLEW=$(ECO_WIRE_SLEW) && \
 	for attempt in 1 2 3; do \
 	  if $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl \
-	       RUN_LOG_NAME_STEM=eco_route_$$attempt ECO_FREE_CELLS=$(CORE_FINAL)/eco_free_cells.txt; then \
+	       RUN_LOG_NAME_STEM=eco_route$(3)_$$attempt ECO_FREE_CELLS=$(CORE_FINAL)/eco_free_cells.txt; then \
 	    break; \
 	  fi; \
-	  if [ $$attempt = 3 ] || ! grep -q DRT-1231 $(FLOW_BUILD)/pdec_core/logs/asap7/pdec_core/eco/eco_route_$$attempt.log; then \
+	  if [ $$attempt = 3 ] || ! grep -q DRT-1231 $(FLOW_BUILD)/pdec_core/logs/asap7/pdec_core/eco/eco_route$(3)_$$attempt.log; then \
 	    exit 1; \
 	  fi; \
 	done
@@ -91,12 +98,16 @@ ECO_SIZE = \
 	  ECO_SIZE_MARGIN=3 ECO_SIZE_SLACK=10
 
 # The base layout goes to the sizing stage as it is when eco_need.tcl finds nothing that needs new wires. When
-# sizing then fails on it, the routed ECO runs after all, and sizing follows on its database.
+# sizing then fails on it, the routed ECO runs after all, and sizing follows on its database. When sizing fails
+# on the routed ECO's database, a second round of the ECO repairs that database against its own extraction and
+# routes again (one round more at most): the first round repairs against the base layout's wires, and its
+# detailed routing draws the nets near every change anew (signoff-9's ECO left a placement buffer at 314.9 ps
+# against a target of 310.4 that no cell of its footprint met).
 eco-pdec_core: fill-pdec_core
 	if [ ! -f $(CORE_FINAL)/6_1_routed.odb ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_1_routed.odb ]; then \
 	  mkdir -p $(CORE_FINAL) && \
 	  rm -f $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/eco_need.txt \
-	    $(CORE_FINAL)/eco_free_cells.txt $(CORE_FINAL)/eco_routed && \
+	    $(CORE_FINAL)/eco_free_cells.txt $(CORE_FINAL)/eco_routed $(CORE_FINAL)/eco_round2 && \
 	  cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_FINAL)/ && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_need.tcl RUN_LOG_NAME_STEM=eco_need \
 	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
@@ -113,15 +124,24 @@ eco-pdec_core: fill-pdec_core
 	stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
 	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ "$$(cat $(CORE_FINAL)/eco_size.stamp 2>/dev/null)" != "$$stamp" ]; then \
 	  rm -f $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/6_final.gds && \
-	  if ! { $(ECO_SIZE); }; then \
-	    if [ -f $(CORE_FINAL)/eco_routed ]; then exit 1; fi; \
+	  sized=1; { $(ECO_SIZE); } || sized=0; \
+	  if [ $$sized = 0 ] && [ ! -f $(CORE_FINAL)/eco_routed ]; then \
 	    echo "eco: sizing failed on the base layout; the routed ECO runs" && \
 	    cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_FINAL)/ && \
 	    rm -f $(CORE_FINAL)/6_1_routed.odb && \
-	    $(ECO_ROUTE) && touch $(CORE_FINAL)/eco_routed && \
-	    stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
+	    { $(ECO_ROUTE); } && touch $(CORE_FINAL)/eco_routed || exit 1; \
+	    sized=1; { $(ECO_SIZE); } || sized=0; \
+	  fi; \
+	  if [ $$sized = 0 ]; then \
+	    if [ -f $(CORE_FINAL)/eco_round2 ]; then exit 1; fi; \
+	    echo "eco: sizing failed on the ECO's routed database; a second round repairs it against its own extraction" && \
+	    mv $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_round1.odb && \
+	    mv $(CORE_FINAL)/6_1_routed.sdc $(CORE_FINAL)/6_1_round1.sdc && \
+	    mv $(CORE_FINAL)/6_1_routed.spef $(CORE_FINAL)/6_1_round1.spef && \
+	    { $(ECO_ROUND_2); } && touch $(CORE_FINAL)/eco_round2 || exit 1; \
 	    { $(ECO_SIZE); } || exit 1; \
-	  fi && \
+	  fi; \
+	  stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size_check.tcl \
 	    RUN_LOG_NAME_STEM=eco_size_check && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \

@@ -1,8 +1,9 @@
 # Metal and placement ECO on a routed level: repairs slew, capacitance, setup and hold against the extracted
-# parasitics, then routes globally only the nets whose pins changed. Reads the flow's 6_1_fill stage of the ECO
-# variant, which make seeds from the base variant, and writes 6_1_eco_grt for eco_route.tcl.
+# parasitics (ECO_SPEF), then routes globally only the nets whose pins changed. Reads the ECO variant's
+# ECO_INPUT: 6_1_fill, which make seeds from the base variant, or in a second round 6_1_round1, the routed
+# database of the first. Writes 6_1_eco_grt for eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 
 set block [ord::get_db_block]
 foreach corner {slow fast} {
@@ -79,6 +80,62 @@ puts "eco: [dict size $slow_pins] clock nets with pins over $::env(ECO_CLOCK_SLE
 # The HB delay cells are free for hold repair alone. Free for repair_design too, they served as slew buffers:
 # in signoff-9 it put an HB1xp67 (load_slew16170) in front of six loads 50 um apart, which read 470 ps after
 # routing, and the sizing stage found no larger cell that kept its wires.
+# Load pins whose slew grows along a long wire, the driver's own pin being well inside the limit. repair_design
+# left them as they were: in signoff-9's base layout nine nets had load pins over 288 ps (90 percent of the
+# library's 320 ps limit), five of them still over 320 ps after the ECO (place8331 drove 10 loads at 105 ps and
+# 5 loads 342 ps away at the end of its wire), and the sizing stage found no cell for them without new wires.
+# Those loads move behind a buffer placed halfway between the driver and them, which splits the wire in two.
+set wire_slew $::env(ECO_WIRE_SLEW)
+set wire_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set driver_box ""
+  set driver_pin ""
+  set slow {}
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isOutputSignal]} {
+      set driver_box [[$iterm getInst] getBBox]
+      set driver_pin $pin
+      continue
+    }
+    if {$pin ne "" && [get_property $pin slew_max] > $wire_slew} {
+      lappend slow $iterm $pin
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver_box [$bterm getBBox]
+    }
+  }
+  # a driver over the limit at its own pin is repair_design's to resize or buffer
+  if {![llength $slow] || $driver_box eq ""
+      || ($driver_pin ne "" && [get_property $driver_pin slew_max] > $wire_slew)} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach {iterm pin} $slow {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pins $pin
+  }
+  set count [llength $pins]
+  set units [$block getDbUnitsPerMicron]
+  set x [expr {(([$driver_box xMin] + [$driver_box xMax]) / 2.0 + double($sum_x) / $count) / 2.0 / $units}]
+  set y [expr {(([$driver_box yMin] + [$driver_box yMax]) / 2.0 + double($sum_y) / $count) / 2.0 / $units}]
+  incr wire_nets
+  puts [format "eco: wire slew on %s, %d of %d loads over %.0f ps, buffer at (%.2f, %.2f)" [$net getName] \
+          $count [expr {[llength [$net getITerms]] - 1}] $wire_slew $x $y]
+  insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name wirebuf_eco_$wire_nets -net_name wirenet_eco_$wire_nets
+}
+puts "eco: $wire_nets nets with load pins over $wire_slew ps split halfway"
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 10 -cap_margin 10
