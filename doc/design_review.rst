@@ -81,7 +81,7 @@ are steps of CI (``make ci``), which passed in a run of ``.ci/run`` on a clean c
      - ``core_rst`` forces every partition clock gate open, and every partition output comes from a
        flop reset by ``core_rst``.
      - bench ``power``; four-state run (``tests/fourstate/run.sh``, mutants gate_reset and no_reset)
-     - bench ``power`` passes; the four-state run on the RTL passes and rejects both mutants. On signoff-8's routed netlists every functional partition output is known when the clamps open and the top's ``scan_out`` is held at 0 in functional mode by the ``scan_mode`` gate after the clamps; the run fails on the clamp output of one partition scan output, unknown as the clamps open because its chain ends on a flop without reset (listed miss, see the integration notes). Since commit eb20459 every partition chain ends on a flop that ``core_rst`` clears; the same run on signoff-9's routed partition (a probe before its sizing stage, which stopped) with signoff-8's top passes, every partition output known as the clamps open. No signed-off layout has that stitch yet
+     - bench ``power`` passes; the four-state run on the RTL passes and rejects both mutants. On signoff-10's routed netlists (commit 61471c3, one ``make signoff``) the run passes: every partition output is known when the clamps open, the top's ``scan_out`` is held at 0 in functional mode by the ``scan_mode`` gate after the clamps, and every partition chain ends on a flop that ``core_rst`` clears (commits eb20459, f74350e). On signoff-8's netlists, before that stitch, it failed on the clamp output of one partition scan output
    * - R8
      - medium
      - A mask built during a table load uses a table that is neither old nor new, and with CRC-6 a
@@ -116,9 +116,9 @@ are steps of CI (``make ci``), which passed in a run of ``.ci/run`` on a clean c
      - flat timing and its clock report (``tests/flow/flat_timing.sh``); 143 ps across the boundary in
        signoff-1 and 142 ps in signoff-3. The top's tree now balances the partition's clock pin to its
        port-facing registers (cts-top-2)
-     - boundary skew 23.6 ps at SS and 20.3 ps at FF against 50, met; the partition's own spread (45.4 ps
-       at SS, 41.7 ps at FF, against 40) and insertion (326.8 ps against 300) are missed and listed as pending
-       (signoff-8)
+     - boundary skew 26.7 ps at SS and 21.9 ps at FF against 50, met; the partition's register spread is
+       40.8 ps at SS against 40 (missed) and 32.3 ps at FF (met), its insertion 282.4 to 323.2 ps at SS, mean
+       297.1 ps, against 300 (latest missed); both misses are listed as pending (signoff-10)
    * - R12
      - medium
      - One VDD_AON bump for a 174 um strip reads 3.1 to 4.8% of drop against 2.4%.

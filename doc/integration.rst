@@ -512,15 +512,14 @@ or outside every check that was run.
   have. The SoC must replace that call with its own reference to the mean clock arrival.
 - The read-back in ``make handoff`` checks names, directions and supply layers. It does not compare the
   abstract's geometry with the GDS.
-- On signoff-8's routed netlists the four-state run fails on the clamp output of the partition's scan output
-  2, which is unknown when the clamps open, because the partition's chains end on flops without reset. The
-  top's ``scan_out[13:0]`` pass an AND with ``scan_mode`` after the clamps, so the ports are 0 in functional
-  mode and that clamp output reaches nothing else. Every output port and always-on flop is known after reset,
-  and the codeword after wake equals the model. The hand-off of release 1.0 (signoff-6) predates this gate and
-  carries that run's report. Since commit eb20459 every partition chain ends on a flop that ``core_rst``
-  clears; a probe of the same run with signoff-9's routed partition (before its sizing stage, which stopped)
-  and signoff-8's top passed, with every partition output known when the clamps open. No signed-off layout
-  has that stitch yet.
+- The hand-off of release 1.0 (signoff-6) predates the top's ``scan_mode`` gate on ``scan_out[13:0]`` (commit
+  45b231c) and the stitch that ends every partition chain on a flop that ``core_rst`` clears (commits eb20459,
+  f74350e), and carries a four-state report in which partition scan outputs were unknown when the clamps
+  opened. On signoff-10's routed netlists (commit 61471c3, one ``make signoff`` from an empty build folder,
+  which also built its own hand-off folder) the four-state run passes: every partition output is known when the
+  clamps open, every output port and always-on flop is known after reset, and the codeword after wake equals the
+  model. signoff-10 also meets the boundary skew target (26.7 ps at SS, 21.9 ps at FF) and misses the
+  partition's register spread at SS by 0.8 ps (40.8 ps) and its latest insertion (323.2 ps against 300).
 - Scan shift was simulated without delays and without capture, and shift hold rests on timing in the shift
   mode. No ATPG was run.
 - ASAP7 has no antenna rules, so antennas were not checked.

@@ -7,92 +7,74 @@ list decoder. The decoder and its SRAMs form the partition `pdec_core` on the sw
 AHB-Lite slave, the descriptor queue, the reliability table and the port stages stay on VDD_AON in a strip
 along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts.
 
-![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-8, make layout-map)](runs/layout.png)
+![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-10, make layout-map)](runs/layout.png)
 
 ## Targets and results
 
-Figures come from signoff-8 (`runs/signoff-8.rst`): `make signoff RUN=signoff-8` in a fresh clone with an empty
-build folder. The partition was built from empty by the first invocation, of commit 45b231c; the top, after two
-fixes to its placement hook, from an empty folder by the third, of commit cbd5f3c, which also ran both levels'
-sign-off and the project's checks again. It is therefore not one invocation from an empty build folder; see
-Status. Power and IR figures rest on the typical-only SRAM views and the specification's SRAM powers, so they are
-estimates.
+Figures come from signoff-10 (`runs/signoff-10.rst`): `make signoff RUN=signoff-10` of commit 61471c3 in a fresh
+clone with an empty build folder, in one invocation, which built both levels to GDS, signed both off and ran the
+project's checks. Later commits change only the run records and documents. Power and IR figures rest on the
+typical-only SRAM views and the specification's SRAM powers, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +35.9 ps; top +33.2 ps; flat +17.0 ps | signoff-8 |
-| Hold | no negative slack at SS and FF | partition +35.1 ps at SS, +14.6 ps at FF; top +40.9 ps at SS, +14.5 ps at FF; flat +36.7 ps at SS, +11.1 ps at FF | signoff-8 |
-| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +527.8 ps at SS (its worst endpoint is the synchronizer of `core_busy` under its 1.176 ns max delay), hold +40.9 ps at SS and +14.5 ps at FF | signoff-8 |
-| Shift mode | no negative slack | setup at SS: partition +5.11 ns, top +0.53 ns, flat +0.75 ns; hold at FF: partition +14.6 ps, top +14.5 ps, flat +11.1 ps | signoff-8 |
-| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-8 bench, workload |
-| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,444 partition cells in synthesis, 98,659 placed; 103,836 cells in both levels | signoff-8, list-size |
-| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-8 |
-| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-8 |
-| Starting utilization | 52% flat | 52.1% flat, 68.9% in the partition; 54.6% flat after routing | signoff-8 |
-| SLVT share | at most 35% of cells | 23.5% of 103,836 cells in both levels | signoff-8 |
-| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.11%, VSS 2.25%, VDD_AON 1.84%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-8 |
-| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-8 |
-| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes (884 always-on flop bits, 77 clamped bits). Routed netlists: every output port and always-on flop known after reset, `scan_out` held at 0 in functional mode, next codeword equal to the model; but the clamp output of the partition's scan output 2 is unknown when the clamps open (a listed miss) | signoff-8 |
-| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, chains 14 and 15 of 493 and 346 flops | signoff-8 |
-| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 23.6 ps at SS and 20.3 ps at FF (met); partition insertion 281 to 327 ps (mean 296 ps) and register spread 45.4 ps at SS, 41.7 ps at FF (missed) | signoff-8 |
-| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 86.7% and 90.0% | signoff-8 |
-| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-8 |
+| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +12.6 ps; top +31.9 ps; flat +12.6 ps | signoff-10 |
+| Hold | no negative slack at SS and FF | partition +29.8 ps at SS, +9.3 ps at FF; top +39.2 ps at SS, +13.1 ps at FF; flat +31.1 ps at SS, +9.0 ps at FF | signoff-10 |
+| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +530.4 ps at SS (its worst endpoint is the synchronizer of `core_busy` under its 1.176 ns max delay), hold +47.7 ps at SS and +16.3 ps at FF | signoff-10 |
+| Shift mode | no negative slack | setup at SS: partition +5.17 ns, top +0.53 ns, flat +0.74 ns; hold at FF: partition +9.3 ps, top +13.1 ps, flat +12.7 ps | signoff-10 |
+| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-10 bench, workload |
+| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,444 partition cells in synthesis, 98,915 after routing; 104,105 cells in both levels | signoff-10, list-size |
+| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-10 |
+| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-10 |
+| Starting utilization | 52% flat | 52.1% flat, 68.9% in the partition; 54.7% flat after routing | signoff-10 |
+| SLVT share | at most 35% of cells | 23.5% of 104,105 cells in both levels | signoff-10 |
+| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.12%, VSS 2.25%, VDD_AON 1.84%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-10 |
+| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-10 |
+| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes (884 always-on flop bits, 77 clamped bits). Routed netlists: passes; every output port and always-on flop known after reset, `scan_out` held at 0 in functional mode, every partition output known when the clamps open, next codeword equal to the model | signoff-10 |
+| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, each ending on a flop that `core_rst` clears, chains 14 and 15 of 493 and 346 flops | signoff-10 |
+| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 26.7 ps at SS and 21.9 ps at FF (met); partition register spread 40.8 ps at SS (missed), 32.3 ps at FF (met); partition insertion 282 to 323 ps at SS, mean 297 ps (latest missed) | signoff-10 |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 86.7% and 90.0% | signoff-10 |
+| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-10 |
 
 ## Status
 
-**SIGNOFF PASS at both levels for signoff-8's layouts; the partition of the final commit has not been
-signed off.** signoff-8 (`runs/signoff-8.rst`) ends SIGNOFF PASS at `pdec_core` (26 checks passed) and at
-`dory_pdec` (28 passed), and 13 of the 15 steps of `flow/signoff.sh` pass; the two that fail are the listed
-misses below. Its partition was built from an empty folder in one invocation of commit 45b231c (the scan-output
-gate); that invocation's top failed sign-off's `electrical` check on 14 unbuffered `scan_out` ports, and the top
-was then built again from an empty folder, after two fixes to its placement hook, by a third invocation of
-commit cbd5f3c in the same clone. Since then the partition's scan stitch ends every chain on a flop that
-`core_rst` clears (commits eb20459 and f74350e), and signoff-9 (`runs/signoff-9.rst`), the single
-`make signoff` of f74350e from an empty build folder, stopped in the partition's ECO sizing stage, so no step
-after the partition's flow ran. Two ECO fixes followed (commit f7b1922), which have run only as a probe on signoff-9's base layout
-(`runs/signoff-9.rst`). signoff-7 (commit
-ee30ccc) remains the last single invocation from an empty build folder that passed sign-off at both levels.
-The release is 1.0, tagged `v1.0` on commit 66c5597, which records signoff-6 and release-1.
+**SIGNOFF PASS at both levels from one `make signoff` of commit 61471c3 in a fresh clone with an empty build
+folder (signoff-10, `runs/signoff-10.rst`).** The single invocation built the partition and the top to GDS,
+ECO stage included, and ended SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed);
+14 of the 15 steps of `flow/signoff.sh` pass, the four-state run on the routed netlists among them. The one
+that fails is flat timing, on the partition's clock targets, the item listed in `signoff/pending`. The commits
+after 61471c3 change only run records and documents. The release is 1.0, commit 66c5597, which records signoff-6 and
+release-1; signoff-10's run built its hand-off folder (29 files, `make handoff`), and no release has been made from it.
 
 What stays open:
 
-- A single `make signoff` of the final commit from an empty build folder (about 3 h 10 min on this machine) has
-  not passed: signoff-9, of commit f74350e, stopped after 2 h 12 min when the sizing stage after the routed
-  ECO found no cell for an HB1xp67 slew buffer that the ECO had made (470 ps in RVT against 310.4). The ECO
-  fixes of commit f7b1922 came after it and have not run in a whole `make signoff`. A probe of them on
-  signoff-9's base layout routed to 0 violations, and its sizing stage then stopped on a placement buffer
-  (`place8331`, 314.9 ps at best against 310.4), so the ECO's slew repair before detailed routing still
-  leaves pins that need new wires.
-- The partition's clock tree misses two of its targets in flat timing: its registers spread over 45.4 ps at
-  SS against 40, and its latest insertion is 326.8 ps against 300. The cause is the partition's routed tree
-  (the clock gates' branches and late leaves after routing); three attempts are in cts-3. The item is listed
-  in `signoff/pending`, and flat timing (`tests/flow/flat_timing.sh`) fails on it.
-- On signoff-8's routed netlists the four-state run fails on the clamp of the partition's scan output 2, which
-  is unknown when the clamps open, because that chain ends on a flop without reset. Since commit 45b231c the top
-  gates `scan_out[13:0]` with `scan_mode` after the clamps, so the ports stay at 0 in functional mode and that
-  clamp output reaches nothing else; the run still counts it. The stitch of commit eb20459 ends every partition
-  chain on a flop that `core_rst` clears. With signoff-9's routed partition (the ECO's routed database, before
-  the sizing stage that stopped) and signoff-8's top, the gate-level run passed as a probe, with every partition
-  output known when the clamps open; no signed-off layout has that stitch yet.
+- The partition's clock tree misses two of its targets in flat timing at SS: its registers spread over 40.8 ps
+  against 40 (32.3 ps at FF, met), and its latest insertion is 323.2 ps against 300 (mean 297.1 ps). The cause
+  is the partition's routed tree (the clock gates' branches and late leaves after routing); three attempts are
+  in cts-3 and none was made since. The item is listed in `signoff/pending`, and flat timing
+  (`tests/flow/flat_timing.sh`) fails on it. The boundary skew target (50 ps) is met: 26.7 ps at SS, 21.9 ps at FF.
+- The partition's hold at FF is the thinnest margin: +9.3 ps at sign-off and +9.0 ps flat
+  (`u_decoder/cw_rows[3]` to `u_result/g_handoff[1].row_count[3]`); it was +14.6 and +11.1 in signoff-8, and
+  the change was not traced.
+- The ECO's second round (sizing failing on the ECO's routed database starts one more round of repair and
+  routing against that database's own extraction) has run only against a mock of the flow's calls, since
+  signoff-10's sizing stage found nothing to do (`runs/eco-wire-1.rst`).
+- The routed ECO (`make eco-pdec_core`) runs again when the base layout's database is newer than the ECO's, by
+  file dates, not by content: a change to the ECO's scripts alone does not rerun it in a kept build folder. An
+  empty build folder, as in `make signoff` from a fresh clone, is not affected.
 - The gate-level four-state run logs 89 always-on flops unknown in the first 31 ns, during the reset
   handshake: the descriptor queue's read pointers and their synchronizer, which `status_clear` clears at the
   handshake's end. The same line comes from the synthesized netlists; the run's checks start after it
   (signoff-8).
-- Until commit f7b1922 the ECO split only register leaf nets, while its verdict (`flow/scripts/eco_need.tcl`)
-  counted pins on every clock net: signoff-8 kept 21 leaf-buffer inputs up to 92.9 ps at SS on four
-  fifth-level nets (sign-off passes them at TT), and signoff-9's base layout 37 pins up to 172.4 ps on five
-  nets above the leaves. The ECO now splits any clock net; this has run only as a probe (signoff-9's record).
-- Sign-off's mutant draw at the top has one survivor in the new scan-output gate that no RTL test can reach,
+- Sign-off's mutant draw at the top has one survivor in the scan-output gate that no RTL test can reach,
   since the partition's RTL ties its scan outputs to 0 (`runs/mutants.rst`).
-- Sign-off's DRC judges a draw of 46 of the partition's 228 windows. The two cells that the sizing stage
-  changed were also checked with the kit's KLayout deck on clips around them (`tests/flow/clip_drc.py`): no
-  M1, V1 or M2 marker beside either (eco-size-1).
-- The ECO stage's detailed routing starts with a pass over the whole partition (44 min 36 s in signoff-8, 2 h
-  26 min in signoff-5); the routed partition holds about 6,500 hold buffers (6,498 in signoff-6's tree report),
-  most of which drive scan inputs (6,180 of 6,404 in cts-3), since the hold margin of 20 ps exceeds the scan hop;
-  the SLVT clock buffers of cts-3 were not adopted.
+- Sign-off's DRC judges a draw of 46 of the partition's 228 windows.
+- The ECO stage's detailed routing starts with a pass over the whole partition (41 min 52 s in signoff-10); the
+  routed partition holds 6,579 hold buffers (signoff-10's tree report), most of which drive scan inputs
+  (6,180 of 6,404 in cts-3), since the hold margin of 20 ps exceeds the scan hop; the SLVT clock buffers of
+  cts-3 were not adopted.
 
-The way here, run by run, is in `runs/` (signoff-1 to signoff-9, with the route, clock-tree and ECO records
+The way here, run by run, is in `runs/` (signoff-1 to signoff-10, with the route, clock-tree and ECO records
 between them).
 
 **RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
@@ -112,10 +94,12 @@ after the clamps (commit 45b231c); the unit, top-level and four-state benches pa
 built again. Nothing else in the RTL changed. A later change needs a reason from a report, a review
 or a failing test.
 
-**Release 1.0** is the tag `v1.0` on commit 66c5597 (`runs/release-1.rst`). Its hand-off (`make handoff
+**Release 1.0** is commit 66c5597 (`runs/release-1.rst`). Its hand-off (`make handoff
 RUN=signoff-6`, `doc/integration.rst`) was built from signoff-6's databases and sign-off runs. Since the
-release, the ECO's router-log check moved into a procedure of its own with a CI test on written logs; nothing
-that builds the layout changed.
+release, the layout changed: the top gates its scan outputs with `scan_mode` after the clamps (commit 45b231c),
+the partition's chains end on flops that `core_rst` clears (commits eb20459, f74350e), and the ECO splits slow
+clock pins on any clock net and slow load pins along a wire (commits f7b1922, 61471c3). signoff-10 signs off
+that layout; no release has been made from it.
 
 ## Building and testing
 
