@@ -56,8 +56,8 @@ ECO session (14 threads):
    eco: 6551 nets rerouted
 
 Detailed routing in its own session, 14 threads: 41,821 violations after the first pass, 0 after the ninth (the router counts them 0 to 8),
-53 min 50 s, 31.3 GB at its peak. The machine also ran signoff-10's placement and clock tree during its first
-45 minutes. Then came the sizing stage and its check:
+53 min 50 s, 31.3 GB at its peak. The machine also ran signoff-10's placement, clock tree and global routing
+during its first 45 minutes. Then came the sizing stage and its check:
 
 .. code-block:: text
 

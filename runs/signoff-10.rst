@@ -41,9 +41,9 @@ Partition
 
 Synthesis 3 min 33 s, global placement 8 min 8 s, clock tree 8 min 54 s, global routing 14 min 4 s (with the
 clock split after it: 641 leaf nets, 2 pins on 1 leaf net over 50 ps, worst 200.6 ps, 14.3 ps after the
-split), detailed routing 1 h 7 min 11 s of wall time including the 12 min 33 s stop, 0 violations. The base
-layout is the same as signoff-9's (same flow scripts up to routing, same thread count), and the ECO's verdict was
-too:
+split), detailed routing 1 h 7 min 11 s of wall time including the 12 min 33 s stop, 0 violations. The flow up to
+routing is signoff-9's, at the same thread count, and the ECO's verdict on the base layout repeats signoff-9's
+figure for figure (the databases themselves were not compared):
 
 .. code-block:: text
 

@@ -43,7 +43,7 @@ folder (signoff-10, `runs/signoff-10.rst`).** The single invocation built the pa
 ECO stage included, and ended SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed);
 14 of the 15 steps of `flow/signoff.sh` pass, the four-state run on the routed netlists among them. The one
 that fails is flat timing, on the partition's clock targets, the item listed in `signoff/pending`. The commits
-after 61471c3 change only run records and documents. The release is 1.0, commit 66c5597, which records signoff-6 and
+after 61471c3 change only run records, documents and the pending list. The release is 1.0, commit 66c5597, which records signoff-6 and
 release-1; signoff-10's run built its hand-off folder (29 files, `make handoff`), and no release has been made from it.
 
 What stays open:
