@@ -144,6 +144,10 @@ Open after this run
 - The partition's clock targets in flat timing (``signoff/pending``): spread 40.8 ps at SS against 40,
   latest insertion 323.2 ps against 300 (mean 297.1 ps). Three attempts at the tree are in cts-3; none was made
   in this session.
-- The partition's hold at FF is +9.3 ps at sign-off and +9.0 ps flat, against +14.6 and +11.1 in signoff-8;
-  it is positive at every corner, and its endpoint was not traced further.
+- The partition's hold at FF is +9.3 ps at sign-off and +9.0 ps flat, against +14.6 and +11.1 in signoff-8.
+  Sign-off's path (``timing/func/FF/hold.rpt``): ``u_decoder/cw_rows[3]`` launches at 175.9 ps from leaf
+  ``clkbuf_leaf_288_clk_regs``, one ``INVx1`` follows (data at 225.5 ps), and
+  ``u_result/g_handoff[1].row_count[3]`` captures at 202.1 ps through the clock gate
+  ``u_result/g_handoff[1].u_gate`` and ``clktrim_8``, 26.2 ps later; uncertainty 8.0 ps and hold time 6.1 ps
+  leave 9.3 ps. Why it grew since signoff-8 was not traced.
 - The routed ECO reruns by the dates of the base layout's files, not their content.

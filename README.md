@@ -53,9 +53,11 @@ What stays open:
   is the partition's routed tree (the clock gates' branches and late leaves after routing); three attempts are
   in cts-3 and none was made since. The item is listed in `signoff/pending`, and flat timing
   (`tests/flow/flat_timing.sh`) fails on it. The boundary skew target (50 ps) is met: 26.7 ps at SS, 21.9 ps at FF.
-- The partition's hold at FF is the thinnest margin: +9.3 ps at sign-off and +9.0 ps flat
-  (`u_decoder/cw_rows[3]` to `u_result/g_handoff[1].row_count[3]`); it was +14.6 and +11.1 in signoff-8, and
-  the change was not traced.
+- The partition's hold at FF is the thinnest margin: +9.3 ps at sign-off and +9.0 ps flat, against +14.6 and
+  +11.1 in signoff-8. Sign-off's path: one inverter from `u_decoder/cw_rows[3]` to
+  `u_result/g_handoff[1].row_count[3]`, whose clock comes through the clock gate `u_result/g_handoff[1].u_gate`
+  and arrives 26.2 ps after the launching register's (202.1 against 175.9 ps at FF), the gated-branch imbalance
+  of R11. Why it grew since signoff-8 was not traced.
 - The ECO's second round (sizing failing on the ECO's routed database starts one more round of repair and
   routing against that database's own extraction) has run only against a mock of the flow's calls, since
   signoff-10's sizing stage found nothing to do (`runs/eco-wire-1.rst`).
