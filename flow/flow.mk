@@ -194,12 +194,17 @@ views-dory_pdec: final-dory_pdec
 	  CORNERS=typ VIEW_DIR=$(TOP_VIEWS)
 
 # Hand-off to chip integration. GDS and views come from the flow, netlists and parasitics from the last sign-off
-# run of each level, so it runs after both and builds nothing. The reports of the project's own checks are
-# taken from where those checks leave them. RUN names the run for the manifest.
+# run of each level, so it runs after both and builds nothing of the layout. The reports of the project's own
+# checks are taken from where those checks leave them. RUN names the run for the manifest, and RUN_COMMIT the
+# commit that the run built, where the run did not record it.
 HANDOFF = $(PROJECT_DIR)/build/handoff
+HANDOFF_WORK = $(PROJECT_DIR)/build/handoff-work
 SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff
 RUN ?=
+RUN_COMMIT ?=
 HANDOFF_TECH_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HANDOFF_LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+HANDOFF_FLAT = $(PROJECT_DIR)/build/flat/report
 HANDOFF_IR_MAPS ?= $(foreach map,pdec_core_VDD_DEC pdec_core_VSS dory_pdec_VDD_DEC dory_pdec_VSS \
                      dory_pdec_VDD_AON rail_VDD_DEC rail_VDD_AON rail_VSS,$(PROJECT_DIR)/build/irsum/$(map).png)
 HANDOFF_IR_TABLES ?= $(PROJECT_DIR)/build/irsum/worst_nodes.csv
@@ -215,12 +220,15 @@ HANDOFF_PORTS = 223
 
 handoff:
 	if [ -z "$(RUN)" ]; then echo "handoff: no run name, give one as in make handoff RUN=signoff-4"; exit 1; fi
+	if [ -z "$(RUN_COMMIT)" ] && [ ! -s $(PROJECT_DIR)/build/signoff-run/commit ]; then \
+	  echo "handoff: the run recorded no commit in build/signoff-run/commit; give RUN_COMMIT"; exit 1; \
+	fi
+	if [ -z "$${PYTHON_EXE:-}" ]; then echo "handoff: PYTHON_EXE, a Python with the klayout module, is not set"; exit 1; fi
 	missing=0; \
 	for file in $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/dory_pdec.lef $(TOP_VIEWS)/dory_pdec_slow.lib \
 	    $(TOP_VIEWS)/dory_pdec_typ.lib $(TOP_VIEWS)/dory_pdec_fast.lib \
 	    $(SIGNOFF_OUT)/pdec_core/report.json $(SIGNOFF_OUT)/pdec_core/layout/final.v \
 	    $(SIGNOFF_OUT)/dory_pdec/report.json $(SIGNOFF_OUT)/dory_pdec/layout/final.v \
-	    $(PROJECT_DIR)/constraints/dory_pdec.func.sdc $(PROJECT_DIR)/constraints/dory_pdec.shift.sdc \
 	    $(PROJECT_DIR)/power/dory_pdec.upf $(HANDOFF_REPORTS); do \
 	  if [ ! -f "$$file" ]; then echo "handoff: missing $$file"; missing=1; fi; \
 	done; \
@@ -256,11 +264,14 @@ handoff:
 	  fi; \
 	done
 
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/reports
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/reports $(HANDOFF_WORK)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/dory_pdec.gds
-	cp $(TOP_VIEWS)/dory_pdec.lef $(TOP_VIEWS)/dory_pdec_slow.lib $(TOP_VIEWS)/dory_pdec_typ.lib \
-	  $(TOP_VIEWS)/dory_pdec_fast.lib $(HANDOFF)/
+	cp $(TOP_VIEWS)/dory_pdec.lef $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  python3 $(FLOW_DIR)/scripts/liberty_supplies.py $(TOP_VIEWS)/dory_pdec_$$corner.lib \
+	    $(HANDOFF)/dory_pdec_$$corner.lib || exit 1; \
+	done
 	for level in pdec_core dory_pdec; do \
 	  cp $(SIGNOFF_OUT)/$$level/layout/final.v $(HANDOFF)/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
@@ -270,10 +281,10 @@ handoff:
 	    done; \
 	  done; \
 	done
-	cp $(PROJECT_DIR)/constraints/dory_pdec.func.sdc $(PROJECT_DIR)/constraints/dory_pdec.shift.sdc \
-	  $(PROJECT_DIR)/power/dory_pdec.upf $(HANDOFF)/
+	cp $(PROJECT_DIR)/power/dory_pdec.upf $(HANDOFF)/
 	cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/
 
+	# read-back of the abstract and the Liberty views in OpenROAD
 	VIEW_TECH_LEF=$(HANDOFF_TECH_LEF) VIEW_CELL=dory_pdec VIEW_LEF=$(HANDOFF)/dory_pdec.lef \
 	  VIEW_LIBS="$(HANDOFF)/dory_pdec_slow.lib $(HANDOFF)/dory_pdec_typ.lib $(HANDOFF)/dory_pdec_fast.lib" \
 	  VIEW_SUPPLIES="VDD_AON POWER M9 VDD_DEC POWER M9 VSS GROUND M9" VIEW_PIN_COUNT=$(HANDOFF_PORTS) \
@@ -281,7 +292,45 @@ handoff:
 	  > $(HANDOFF)/reports/read_views.log 2>&1 || { cat $(HANDOFF)/reports/read_views.log; exit 1; }
 	grep '^views:' $(HANDOFF)/reports/read_views.log
 
+	# supply pins of the Liberty views, and a copy with one related power pin taken out, which must fail
+	python3 $(FLOW_DIR)/scripts/check_liberty_supplies.py $(HANDOFF)/dory_pdec_slow.lib \
+	  $(HANDOFF)/dory_pdec_typ.lib $(HANDOFF)/dory_pdec_fast.lib > $(HANDOFF)/reports/liberty.log 2>&1 \
+	  || { cat $(HANDOFF)/reports/liberty.log; exit 1; }
+	awk '/related_power_pin/ && !done { done = 1; next } { print }' $(HANDOFF)/dory_pdec_slow.lib \
+	  > $(HANDOFF_WORK)/no_related_power.lib
+	if python3 $(FLOW_DIR)/scripts/check_liberty_supplies.py $(HANDOFF_WORK)/no_related_power.lib \
+	    > $(HANDOFF_WORK)/no_related_power.log 2>&1; then \
+	  echo "handoff: the Liberty check passed a view with a signal pin that has no related power pin"; exit 1; \
+	fi
+	{ echo "control: a copy of dory_pdec_slow.lib with one related_power_pin taken out fails, as it must:"; \
+	  grep FAIL $(HANDOFF_WORK)/no_related_power.log; } >> $(HANDOFF)/reports/liberty.log
+	cat $(HANDOFF)/reports/liberty.log
+
+	# the abstract against the GDS, and a copy with one pin moved by one M5 track, which must fail
+	$${PYTHON_EXE} $(FLOW_DIR)/scripts/check_abstract_gds.py --lef $(HANDOFF)/dory_pdec.lef \
+	  --gds $(HANDOFF)/dory_pdec.gds --cell dory_pdec --layer-map $(HANDOFF_LAYER_MAP) \
+	  > $(HANDOFF)/reports/abstract_gds.log 2>&1 || { cat $(HANDOFF)/reports/abstract_gds.log; exit 1; }
+	pitch=$$(awk '/^LAYER M5/ { layer = 1 } layer && $$1 == "PITCH" { print $$2; exit }' $(HANDOFF_TECH_LEF)); \
+	awk -v pitch=$$pitch '$$1 == "PIN" && $$2 == "ahb_haddr[0]" { pin = 1 } \
+	  pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + pitch); $$4 = sprintf("%.3f", $$4 + pitch); pin = 0 } \
+	  { print }' $(HANDOFF)/dory_pdec.lef > $(HANDOFF_WORK)/moved_pin.lef
+	if $${PYTHON_EXE} $(FLOW_DIR)/scripts/check_abstract_gds.py --lef $(HANDOFF_WORK)/moved_pin.lef \
+	    --gds $(HANDOFF)/dory_pdec.gds --cell dory_pdec --layer-map $(HANDOFF_LAYER_MAP) \
+	    > $(HANDOFF_WORK)/moved_pin.log 2>&1; then \
+	  echo "handoff: the abstract check passed an abstract with ahb_haddr[0] moved by one track"; exit 1; \
+	fi
+	{ echo "control: a copy of the abstract with ahb_haddr[0] moved by one M5 track fails, as it must:"; \
+	  grep FAIL $(HANDOFF_WORK)/moved_pin.log; } >> $(HANDOFF)/reports/abstract_gds.log
+	grep -v '^abstract: [0-9]* shapes named' $(HANDOFF)/reports/abstract_gds.log
+
+	# stand-alone constraints, read back against the helper's and flat timing's slacks
+	bash $(FLOW_DIR)/scripts/handoff_sdc.sh $(HANDOFF) $(HANDOFF_WORK)/sdc $(SIGNOFF_OUT) $(HANDOFF_FLAT) $(RUN) \
+	  > $(HANDOFF)/reports/sdc.log 2>&1 || { cat $(HANDOFF)/reports/sdc.log; exit 1; }
+	cat $(HANDOFF)/reports/sdc.log
+
 	# manifest, written last, so that a hand-off without one is incomplete
+	run_commit="$(RUN_COMMIT)"; \
+	if [ -z "$$run_commit" ]; then run_commit=$$(cat $(PROJECT_DIR)/build/signoff-run/commit); fi; \
 	commit=$$(git -C $(PROJECT_DIR) rev-parse HEAD); \
 	if ! git -C $(PROJECT_DIR) diff --quiet HEAD; then commit="$$commit with uncommitted changes"; fi; \
 	for level in pdec_core dory_pdec; do \
@@ -293,17 +342,18 @@ handoff:
 	  case $$1 in \
 	    dory_pdec.gds) echo "GDS of the top with the partition merged in, SRAM cells empty" ;; \
 	    dory_pdec.lef) echo "abstract of the top, VDD_AON, VDD_DEC and VSS pins on the M9 straps" ;; \
-	    dory_pdec_slow.lib) echo "Liberty model of the top at SS" ;; \
-	    dory_pdec_typ.lib) echo "Liberty model of the top at TT" ;; \
-	    dory_pdec_fast.lib) echo "Liberty model of the top at FF" ;; \
+	    dory_pdec_*.lib) echo "Liberty model of the top at $$2, supplies as pg_pins by liberty_supplies.py" ;; \
 	    pdec_core.v) echo "netlist of the partition, from its sign-off run ($$verdict_pdec_core)" ;; \
 	    dory_pdec.v) echo "netlist of the top, from its sign-off run ($$verdict_dory_pdec)" ;; \
 	    pdec_core_*.spef) echo "parasitics of the partition at $$2, from its sign-off run ($$verdict_pdec_core)" ;; \
 	    dory_pdec_*.spef) echo "parasitics of the top at $$2, from its sign-off run ($$verdict_dory_pdec)" ;; \
-	    dory_pdec.func.sdc) echo "constraints of the functional mode" ;; \
-	    dory_pdec.shift.sdc) echo "constraints of the scan shift mode" ;; \
+	    dory_pdec_func_*.sdc) echo "constraints of the functional mode at $$2, stand-alone, by handoff_sdc.tcl" ;; \
+	    dory_pdec_shift_*.sdc) echo "constraints of the scan shift mode at $$2, stand-alone, by handoff_sdc.tcl" ;; \
 	    dory_pdec.upf) echo "power intent (IEEE 1801)" ;; \
 	    reports/read_views.log) echo "read-back of the abstract and the Liberty views in OpenROAD" ;; \
+	    reports/liberty.log) echo "check of the Liberty views' pg_pins and related supply pins" ;; \
+	    reports/abstract_gds.log) echo "check of the abstract's pins and outline against the GDS" ;; \
+	    reports/sdc.log) echo "read-back of each SDC alone in OpenSTA against the helper's and flat timing's slacks" ;; \
 	    reports/rail_*.png) echo "static drop map of one rail over both levels at 1.25 times peak" ;; \
 	    reports/*.png) echo "static drop map of one rail and level" ;; \
 	    reports/$(notdir $(HANDOFF_IR_TABLES))) echo "worst drop node of each rail and level" ;; \
@@ -313,12 +363,23 @@ handoff:
 	    *) echo "unlisted" ;; \
 	  esac; \
 	}; \
+	built_here() { \
+	  case $$1 in \
+	    dory_pdec_*.lib|*.sdc|reports/read_views.log|reports/liberty.log|reports/abstract_gds.log|reports/sdc.log) return 0 ;; \
+	    *) return 1 ;; \
+	  esac; \
+	}; \
 	cd $(HANDOFF); \
 	{ \
 	  printf 'file\tcontent\trun\tcommit\tsha256\n'; \
 	  find . -type f ! -name 'manifest.tsv*' | sed 's:^\./::' | sort | while read -r file; do \
 	    case $$file in *_slow.*) corner=SS ;; *_typ.*) corner=TT ;; *_fast.*) corner=FF ;; *) corner= ;; esac; \
-	    printf '%s\t%s\t%s\t%s\t%s\n' "$$file" "$$(describe "$$file" $$corner)" "$(RUN)" "$$commit" \
+	    if built_here "$$file"; then \
+	      origin="$$commit (hand-off), from the run of $$run_commit"; \
+	    else \
+	      origin="$$run_commit"; \
+	    fi; \
+	    printf '%s\t%s\t%s\t%s\t%s\n' "$$file" "$$(describe "$$file" $$corner)" "$(RUN)" "$$origin" \
 	      "$$(sha256sum "$$file" | cut -d' ' -f1)"; \
 	  done; \
 	} > manifest.tsv.part; \

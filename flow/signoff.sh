@@ -37,6 +37,11 @@ sign() {
     "build/signoff/$name/report.json"
 }
 
+# the commit that the run builds, for the hand-off's manifest
+commit=$(git rev-parse HEAD)
+git diff --quiet HEAD || commit="$commit with uncommitted changes"
+echo "$commit" > "$logs/commit"
+
 core=build/flow/pdec_core/results/asap7/pdec_core/eco
 top=build/flow/dory_pdec/results/asap7/dory_pdec/base
 

@@ -42,6 +42,15 @@ ir_cases() {
   fi
 }
 
+# the hand-off's read-backs on their test inputs: good ones pass, damaged ones fail
+handoff_cases() {
+  local failed=0
+  bash tests/handoff/sdc_cases.sh || failed=1
+  bash tests/handoff/liberty_cases.sh || failed=1
+  bash tests/handoff/abstract_cases.sh || failed=1
+  return $failed
+}
+
 flow() {
   step place-pdec_core make ci-place
   step early-pdec_core sign signoff/pdec_core.toml build/signoff/ci_early_pdec_core \
@@ -52,7 +61,8 @@ flow() {
     --early build/flow/dory_pdec/results/asap7/dory_pdec/base/1_2_yosys.v
 }
 
-steps=(venv vectors model-tests unit-decoder unit-front unit-top fourstate ir-cases route-log scan-cases function-pdec_core
+steps=(venv vectors model-tests unit-decoder unit-front unit-top fourstate ir-cases route-log scan-cases handoff-cases
+       function-pdec_core
        function-dory_pdec
        place-pdec_core early-pdec_core synth-dory_pdec floorplan-targets early-dory_pdec)
 
@@ -70,6 +80,7 @@ step fourstate bash tests/fourstate/run.sh
 step ir-cases ir_cases
 step route-log bash tests/flow/route_log.sh
 step scan-cases bash tests/scan/cases.sh
+step handoff-cases handoff_cases
 step function-pdec_core sign signoff/pdec_core.toml build/signoff/ci_function_pdec_core \
   --only lock,design,bench,coverage,mutants
 step function-dory_pdec sign signoff/dory_pdec.toml build/signoff/ci_function_dory_pdec \

@@ -63,9 +63,8 @@ if {[info exists ::env(VIEW_PIN_COUNT)] && [dict size $signals] != $::env(VIEW_P
 puts "views: $lef: $cell, [dict size $signals] signal pins, supplies [dict keys $supplies]"
 
 # Liberty views
-# Each must name exactly the abstract's signal pins, bit by bit, with the same directions. A bus
-# is listed both whole and by bit, so the whole name is dropped. write_timing_model lists supply ports as plain
-# inputs, which are allowed.
+# Each must name exactly the abstract's signal pins, bit by bit, with the same directions, and its supplies as
+# pg_pins of the abstract's use. A bus is listed both whole and by bit, so the whole name is dropped.
 if {[llength $::env(VIEW_LIBS)] == 0} {
   fail "no Liberty view given"
 }
@@ -126,14 +125,19 @@ foreach liberty $::env(VIEW_LIBS) {
   if {$wrong ne {}} {
     fail "$liberty gives [llength $wrong] pins another direction: [lrange $wrong 0 9]"
   }
-  set listed {}
-  foreach name [dict keys $supplies] {
-    if {[dict exists $names $name]} {
-      lappend listed $name
+  set pg_pins {}
+  foreach {name use layer} $::env(VIEW_SUPPLIES) {
+    set port [$lib_cell find_liberty_port $name]
+    if {$port eq "NULL" || ![$port is_pwr_gnd]} {
+      fail "$liberty: $name is no pg_pin"
+    } elseif {[sta::liberty_port_direction $port] ne [string tolower $use]} {
+      fail "$liberty: pg_pin $name is [sta::liberty_port_direction $port], not [string tolower $use]"
+    } else {
+      lappend pg_pins $name
     }
   }
   if {$failures == $failures_before} {
-    puts "views: $liberty: library $library, cell $cell, supplies listed as inputs: $listed"
+    puts "views: $liberty: library $library, cell $cell, pg_pins $pg_pins"
   }
 }
 

@@ -1,0 +1,10 @@
+source /nonexistent/signoff/sdc.tcl
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_load 10 [all_outputs]
+set_input_delay -clock clk -max 600 [get_ports d]
+set_input_delay -clock clk -min 20 [get_ports d]
+set_output_delay -clock clk -max 500 [get_ports q]
+set_output_delay -clock clk -min 0 [get_ports q]
