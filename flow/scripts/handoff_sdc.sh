@@ -80,7 +80,7 @@ for mode in func shift; do
     [ $corner != typ ] && flat_summary=$flat/$mode-$corner/summary.txt
     check "$work/dory_pdec_${mode}_$corner.sdc" $corner "$work/dory_pdec_${mode}_$corner.sdc.expected" \
       "$flat_summary" "$work/read_${mode}_$corner.log" &
-    pids+=("$mode-$corner:$!")
+    pids+=("${mode}_$corner:$!")
   done
 done
 check "$work/sources_missing_helper.sdc" fast "$work/dory_pdec_func_fast.sdc.expected" "" \
