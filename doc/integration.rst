@@ -8,10 +8,12 @@ its north edge (host port, descriptor queue, reliability table, port stages, pow
 VDD_AON). Both rails are 0.7 V and share VSS. All 223 signal pins are on the north edge, and the supplies are
 reached through the macro's own bumps on its M9 straps.
 
-Figures in this manual come from signoff-6, the sign-off of release 1.0 (SIGNOFF PASS at both levels), unless
-a run is named. Pin positions, straps, bumps and scan chains were read from the floorplan databases of the
-same build; the scan chains' lengths were confirmed by the scan shift on signoff-6's netlists. Figures of the
-earlier 214.65 x 143.1 um layout are named by its run, signoff-3.
+Figures in this manual come from signoff-10, the run of release 1.1: one ``make signoff`` of commit 61471c3
+from an empty build folder, SIGNOFF PASS at both levels, and under the release bars in release-2. A figure of
+another run names it. Pin positions, straps and bumps were read from the floorplan databases of signoff-6,
+whose floorplan, pin and grid scripts are those of 1.1. The scan chains' lengths were confirmed by the scan
+shift on signoff-10's netlists. Figures of the earlier 214.65 x 143.1 um layout are named by its run,
+signoff-3. Changes since release 1.0 are listed in the release notes.
 
 
 Hand-off
@@ -19,9 +21,20 @@ Hand-off
 
 ``make handoff RUN=NAME`` writes the hand-off into ``build/handoff`` after both levels' sign-off runs and the
 project's own checks. GDS and views come from the flow, netlists and parasitics from the sign-off run of
-each level. The target reads the abstract and every Liberty view back into OpenROAD and fails on a view that
-cannot be read, lacks a pin or has a supply pin off M9. ``manifest.tsv`` lists every file with its content,
-the run, the commit and its SHA-256.
+each level. The target reads everything back and fails on a file that does not pass:
+
+- the abstract and every Liberty view into OpenROAD: every pin, its direction, the supplies on M9 and as
+  ``pg_pin`` groups;
+- the Liberty views' ``voltage_map``, ``pg_pin`` groups and the related supply pins of every signal pin;
+- every pin shape and the outline of the abstract against the GDS: each shape lies on metal of its layer
+  that carries the pin's name, either on the shape itself or through the vias between M5 and M9;
+- each SDC alone in OpenSTA, with the hand-off's netlists and SPEF and the kit's Liberty: the worst setup
+  and hold slacks must equal flat timing's, and every port's worst slacks those with the sign-off
+  constraints, within 0.5 ps.
+
+Each of these read-backs is also run on a damaged copy (a signal pin without its related power pin, a pin
+moved by one M5 track, an SDC that sources a missing helper) and must fail on it. ``manifest.tsv`` lists
+every file with its content, the run, the commit that built it and its SHA-256.
 
 .. list-table::
    :header-rows: 1
@@ -35,19 +48,20 @@ the run, the commit and its SHA-256.
    * - ``dory_pdec.lef``
      - abstract, pins as below, an obstruction over the whole outline on M1 to M9
    * - ``dory_pdec_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models at SS, TT and FF, each written in a session with that corner alone
+     - timing models at SS, TT and FF, each written in a session with that corner alone. VDD_AON, VDD_DEC
+       and VSS are ``pg_pin`` groups, and every signal pin is related to VDD_AON and VSS.
    * - ``dory_pdec.v``, ``pdec_core.v``
      - netlists of both levels. The top instantiates the partition as ``u_core``.
    * - ``dory_pdec_slow.spef`` and so on, ``pdec_core_slow.spef`` and so on
      - parasitics of both levels at SS, TT and FF. The partition's are read under the instance ``u_core``.
-   * - ``dory_pdec.func.sdc``, ``dory_pdec.shift.sdc``
-     - constraints of the functional and the scan shift mode
+   * - ``dory_pdec_func_slow.sdc`` and so on, ``dory_pdec_shift_slow.sdc`` and so on
+     - constraints of the functional and the scan shift mode at SS, TT and FF, each readable alone
    * - ``dory_pdec.upf``
      - power intent (IEEE 1801-2013)
    * - ``reports/``
      - drop maps of each rail and level, the worst node of each, the clamp check (each partition output, its
        clamp instance and the enable's always-on flop), the power-down run with the partition unknown on the
-       RTL (``fourstate.log``) and on the routed netlists (``report.txt``), and the read-back of the views
+       RTL (``fourstate.log``) and on the routed netlists (``report.txt``), and the read-backs
 
 
 Abstract and pins
@@ -131,8 +145,9 @@ pin lies on another layer. The table below gives the straps of the floorplan dat
      - east end
 
 M8 carries horizontal supply straps (2.0 um, a pair every 8 um) under the M9 pins, and M1 to M7 carry the
-grids of both levels. The Liberty views list VDD_AON, VDD_DEC and VSS as plain inputs, because
-write_timing_model writes no power pins.
+grids of both levels. write_timing_model writes the supplies as plain inputs, so the hand-off's script
+``flow/scripts/liberty_supplies.py`` turns them into ``pg_pin`` groups with a ``voltage_map`` at the corner's
+voltage (0.63, 0.70 and 0.77 V) and relates every signal pin to VDD_AON and VSS.
 
 
 Supplies and bumps
@@ -199,9 +214,9 @@ The static drop is budgeted at 3% of each rail at 1.25 times the peak load of th
 pads to the cells of both levels, 2.1% for the top and 0.3% for the partition. Resistance outside the pads
 (package, bump and the SoC's redistribution) is not included, and the drop was judged with these pads as the
 only feed. Sign-off's power at its workload is 58.0 mW for the partition and 62.9 mW for the whole macro
-(signoff-6; the SRAMs' figures are the specification's, so these are estimates). The drops summed over both
-levels at 1.25 times peak are 2.11% (VDD_DEC, 14.77 mV), 2.25% (VSS, 15.72 mV) and 1.84% (VDD_AON, 12.90 mV),
-against 3% (signoff-6). The maps of each rail and the worst nodes are in the hand-off.
+(the SRAMs' figures are the specification's, so these are estimates). The drops summed over both levels at
+1.25 times peak are 2.12% (VDD_DEC, 14.85 mV), 2.25% (VSS, 15.73 mV) and 1.84% (VDD_AON, 12.90 mV), against
+3%. The maps of each rail and the worst nodes are in the hand-off.
 
 
 Power-down and wake
@@ -382,11 +397,18 @@ may need no hold time after it. Inputs are timed with a
 In shift mode every port has a 4,000 ps budget against the 10 ns clock of its domain, and ``scan_mode`` and
 ``scan_en`` are held at 1. ``scan_mode`` must be 0 in functional operation.
 
-The timing models include the clock insertion inside the macro. From the macro's clock pins at SS
-(signoff-6, flat timing): the strip's ``clk`` registers at 373.8 to 392.7 ps (mean 382.4 ps), the partition's
-registers at 361.5 to 406.9 ps (mean 375.7 ps), and the ``hclk`` registers at 154.3 to 176.6 ps (mean
-164.8 ps); at FF 219.9 to 234.3, 212.9 to 255.1 and 86.2 to 102.4 ps. The strip's port stages and the
-partition's boundary registers stand at most 21.1 ps apart at SS and 15.7 ps at FF.
+The timing models include the clock insertion inside the macro. From the macro's clock pins at SS (flat
+timing): the strip's ``clk`` registers at 370.0 to 390.2 ps (mean 382.7 ps), the partition's registers at
+361.0 to 401.8 ps (mean 375.7 ps), and the ``hclk`` registers at 155.2 to 170.9 ps (mean 164.7 ps); at FF
+218.1 to 236.9, 215.0 to 247.3 and 86.4 to 98.1 ps. The strip's port stages and the partition's boundary
+registers stand at most 26.7 ps apart at SS and 21.9 ps at FF.
+
+The project's SDC counts each budget from the register nearest the mean arrival of the strip's registers, by
+a helper of the sign-off tool. The hand-off's SDC files give the same delays as numbers from the edge at the
+clock port: each adds that register's arrival at its corner, the late one to a maximum and the early one to
+a minimum delay (``clk`` at SS: 407.6 and 357.8 ps; ``hclk`` at SS: 178.4 and 150.8 ps). Where the SoC's
+registers see the clock later than the macro's clock port by L, L must be added to every input delay and
+subtracted from every output delay of that clock.
 
 
 Scan
@@ -394,9 +416,8 @@ Scan
 
 The macro has 16 chains, each of one clock and one rail. Every scan flop is the kit's SDFH, whose only output
 is inverting, so a chain of n flops delivers its input inverted when n is odd. Clamps and buffers on the path
-do not invert. The partition's flops are split over chains 0 to 13 by count. The counts below are those of
-the floorplan databases after the scan swap, equal those of signoff-3, and were confirmed by the scan shift
-through all 16 chains on signoff-6's sign-off netlists.
+do not invert. The partition's flops are split over chains 0 to 13 by count. The counts below were confirmed by
+the scan shift through all 16 chains on signoff-10's sign-off netlists.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +448,8 @@ In shift mode both clock pins carry the 100 MHz scan clock with ``scan_en`` and 
 opens every clock gate, and ``scan_mode`` holds the clamps transparent, so chains 0 to 13 reach
 ``scan_out[13:0]`` through them and through an AND with ``scan_mode`` after each clamp, which holds those
 outputs at 0 in functional mode. VDD_DEC must be on to shift chains 0 to 13. The project's scan check shifts
-the chains without delays and without a capture cycle, so capture and ATPG patterns are the SoC's.
+the chains without delays and without a capture cycle, so capture and ATPG patterns are the SoC's. Every
+partition chain ends on a flop that ``core_rst`` clears.
 
 
 Power intent
@@ -488,40 +510,36 @@ the macro, which the timing models include, so that the port budgets above hold 
 Open items and checks not run
 =============================
 
-Both levels end SIGNOFF PASS in signoff-6 (commit 0b51a64) and under the release bars (release-1). signoff-6
-reused the partition's routed base stages and its routed ECO database from earlier runs in the same folder;
-one ``make signoff`` from an empty build folder was not run on the release commit. The items below are open
-or outside every check that was run.
+Both levels end SIGNOFF PASS in signoff-10 (commit 61471c3, one ``make signoff`` from an empty build folder)
+and under the release bars on the same databases (release-2). The items below are open or outside every check
+that was run.
 
-- Flat timing meets setup and hold in both modes, and the strip's port stages stand within 21.1 ps of the
-  partition's boundary registers (target 50), but the partition's own clock targets are missed: its
-  registers spread over 45.3 ps at SS against 40, and its latest insertion is 327.7 ps against 300
-  (signoff-6). The item is listed as pending.
-- Sign-off's DRC judged a draw of 46 of the partition's 228 windows and its own share of the top. The two
-  cells that the last sizing stage changed were checked on clips with the kit's deck (eco-size-1).
+- Flat timing meets setup and hold in both modes, and the strip's port stages stand within 26.7 ps of the
+  partition's boundary registers at SS and 21.9 ps at FF (target 50). The partition's own clock targets are
+  missed at SS: its registers spread over 40.8 ps against 40 (32.3 ps at FF), and their insertion runs from
+  282.4 to 323.2 ps against 300 (mean 297.1 ps). The item is listed as pending.
+- The thinnest margin is the partition's hold at FF: +9.3 ps at its sign-off and +9.0 ps flat. The path is
+  one inverter from ``u_decoder/cw_rows[3]`` to ``u_result/g_handoff[1].row_count[3]``, whose clock comes
+  through a clock gate 26.2 ps after the launching register's.
+- The partition holds 6,579 hold buffers, most of them on scan inputs, which toggle with the data in
+  functional mode and count in its power.
+- Sign-off's DRC judged a draw of 46 of the partition's 228 windows and 66 of the top's 330.
 - Power and drop rest on the SRAMs' typical-only views and the specification's SRAM powers, so they are
   estimates. Current density and electromigration were not judged.
 - No tool on this machine reads the whole UPF. Only the names in it, one clamp on every partition output and
   the four-state run (partition unknown for 2,000 cycles) were checked. Power-aware simulation, leakage with
   VDD_DEC off and current from the always-on drivers into the unpowered partition's inputs were not analysed.
+  The Liberty views' related supply pins were not judged by any power-aware tool.
 - The SRAMs are the kit's abstract models with no layout, so the GDS holds empty cells for them and no
   check has seen their contents.
-- The timing views carry the flow's own extraction at each corner, not sign-off's. Their supply pins are
-  plain inputs, with no power pins.
-- Both SDC files source the sign-off tool's helper for ``at_mean_arrival``, which the SoC's tools do not
-  have. The SoC must replace that call with its own reference to the mean clock arrival.
-- The read-back in ``make handoff`` checks names, directions and supply layers. It does not compare the
-  abstract's geometry with the GDS.
-- The hand-off of release 1.0 (signoff-6) predates the top's ``scan_mode`` gate on ``scan_out[13:0]`` (commit
-  45b231c) and the stitch that ends every partition chain on a flop that ``core_rst`` clears (commits eb20459,
-  f74350e), and carries a four-state report in which partition scan outputs were unknown when the clamps
-  opened. On signoff-10's routed netlists (commit 61471c3, one ``make signoff`` from an empty build folder,
-  which also built its own hand-off folder) the four-state run passes: every partition output is known when the
-  clamps open, every output port and always-on flop is known after reset, and the codeword after wake equals the
-  model. signoff-10 also meets the boundary skew target (26.7 ps at SS, 21.9 ps at FF) and misses the
-  partition's register spread at SS by 0.8 ps (40.8 ps) and its latest insertion (323.2 ps against 300).
+- The timing views carry the flow's own extraction at each corner, not sign-off's. The hand-off's SDC files
+  and SPEF are sign-off's.
+- The SDC files' delays include the clock arrival of this layout's reference registers. They must be made
+  again with any new layout, which ``make handoff`` does. The TT files were compared with a session that
+  reads the sign-off constraints as flat timing does, since flat timing runs at SS and FF only.
+- 95 of the abstract's 346 pin shapes are supply straps that the GDS labels only through the vias to M5,
+  because the view script makes them pins after the GDS is written. The check accepts a label anywhere on
+  the strap's net between M5 and M9 for them.
 - Scan shift was simulated without delays and without capture, and shift hold rests on timing in the shift
   mode. No ATPG was run.
 - ASAP7 has no antenna rules, so antennas were not checked.
-- The hand-off was built by ``make handoff RUN=signoff-6`` from signoff-6's databases; its read-back of the
-  abstract and the three Liberty views into OpenROAD passed.

@@ -1,0 +1,164 @@
+=============
+Release notes
+=============
+
+Release 1.1
+===========
+
+Release 1.1 hands over the layout of commit 61471c3, which signoff-10 built from an empty build folder and
+signed off at both levels, and which ``signoff run --release`` passed at both levels (release-2). The tag
+``v1.1`` stands on the commit that adds release-2's record; the README names that commit. Release 1.0
+(commit 66c5597) handed over signoff-6's layout of commit 0b51a64.
+
+The outline (212.598 x 141.75 um), the pin positions, the power grid, the bumps and the floorplan of both
+levels are those of release 1.0: the scripts that place them did not change between 0b51a64 and 61471c3.
+The two abstracts were not compared file against file.
+
+Changes at the ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Port
+     - Commit
+     - Change and reason
+   * - ``scan_out[13:0]``
+     - 45b231c
+     - Read 0 whenever ``scan_mode`` is 0. Each passes an AND with ``scan_mode`` after its clamp. In release
+       1.0 these outputs followed the last flop of each partition chain whenever the clamps were open, so
+       they toggled in functional mode and ``scan_out[2]`` was unknown after wake (the four-state run on
+       signoff-6's netlists). The SoC's test integration must drive ``scan_mode`` to 1 before it reads
+       chains 0 to 13. Chains 14 and 15 are unchanged.
+
+No port was added, removed or renamed, and no budget changed.
+
+Changes in the netlists
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Level
+     - Commit
+     - Change and reason
+   * - top
+     - 45b231c
+     - Fourteen AND gates after the clamps on ``scan_out[13:0]``, as above. 4,677 cells after synthesis
+       against 4,647 in 1.0.
+   * - top
+     - 4630c42, cbd5f3c
+     - The output buffers of ``scan_out[13:0]`` are placed by the project's port script, because the flow's
+       ``buffer_ports`` skips outputs that are constant under its case analysis, as these are since the AND
+       gates. The script stops if any output port is still driven by logic.
+   * - partition
+     - eb20459, f74350e
+     - Every one of the 14 chains ends on a flop that ``core_rst`` clears, so the partition's scan outputs
+       are known when the clamps open. The chains keep 652 flops each, and the order within them changed.
+   * - partition
+     - ee30ccc
+     - Clock pins that the global route takes round an SRAM get a buffer of their own before detailed
+       routing.
+   * - partition
+     - f7b1922
+     - The ECO gives every clock pin over 60 ps a buffer beside it on any clock net, where 1.0 split leaf
+       nets only, and keeps the HB delay cells out of slew and setup repair.
+   * - partition
+     - 61471c3
+     - The ECO moves signal load pins over 288 ps behind a buffer halfway along their wire, where the
+       driver's own pin is within the limit.
+
+The RTL of the partition is unchanged, and so are its synthesized cell count (95,444), its SRAMs and its
+clock gates.
+
+Changes in the layout
+---------------------
+
+Both levels were placed and routed again from the changed netlists. Sign-off's figures of the two layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.0 (signoff-6)
+     - 1.1 (signoff-10)
+     - Target
+   * - partition setup at SS
+     - +28.1 ps
+     - +12.6 ps
+     - 0
+   * - partition hold at FF
+     - +13.9 ps
+     - +9.3 ps
+     - 0
+   * - top setup at SS
+     - +36.2 ps
+     - +31.9 ps
+     - 0
+   * - top hold at FF
+     - +17.6 ps
+     - +13.1 ps
+     - 0
+   * - partition cell area
+     - 12,597.5 um2
+     - 12,622.0 um2
+     -
+   * - partition power at the workload
+     - 58.0 mW
+     - 58.0 mW
+     -
+   * - macro power at the workload
+     - 62.9 mW
+     - 62.9 mW
+     -
+   * - partition register spread at SS (flat)
+     - 45.3 ps
+     - 40.8 ps
+     - 40 ps
+   * - partition latest insertion at SS (flat)
+     - 327.7 ps
+     - 323.2 ps
+     - 300 ps
+   * - boundary skew at SS (flat)
+     - 21.1 ps
+     - 26.7 ps
+     - 50 ps
+
+Power and drop rest on the SRAMs' typical-only views and the specification's SRAM powers, so they are
+estimates.
+
+Changes in the hand-off
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Files
+     - Change
+   * - ``dory_pdec_func_slow.sdc`` and five more
+     - Replace ``dory_pdec.func.sdc`` and ``dory_pdec.shift.sdc``, which sourced the sign-off tool's helper for
+       the mean clock arrival. There is one file for each mode and corner. Each gives its port delays as
+       numbers from the clock edge at the clock port, and its comments name the run and the register
+       whose arrival they include. Each was read by OpenSTA alone and gave flat timing's worst slacks.
+   * - ``dory_pdec_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - VDD_AON, VDD_DEC and VSS are ``pg_pin`` groups with a ``voltage_map`` (0.63, 0.70 and 0.77 V), and
+       every signal pin has ``related_power_pin : VDD_AON`` and ``related_ground_pin : VSS``. In 1.0 the
+       supplies were plain inputs.
+   * - ``reports/liberty.log``, ``abstract_gds.log``, ``sdc.log``
+     - New read-backs: the Liberty supply pins, the abstract's pins and outline against the GDS, and each SDC
+       alone.
+   * - ``manifest.tsv``
+     - The commit column names the run's commit for files taken from the run, and the hand-off's commit for
+       files that the hand-off writes.
+   * - ``reports/report.txt``
+     - The four-state run on the routed netlists now passes. In 1.0 it listed ``scan_out[2]`` unknown after
+       wake.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 66c5597 (release-1), the hand-off of signoff-6's layout of commit 0b51a64.

@@ -11,10 +11,12 @@ along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz wit
 
 ## Targets and results
 
-Figures come from signoff-10 (`runs/signoff-10.rst`): `make signoff RUN=signoff-10` of commit 61471c3 in a fresh
-clone with an empty build folder, in one invocation, which built both levels to GDS, signed both off and ran the
-project's checks. Later commits change only the run records and documents. Power and IR figures rest on the
-typical-only SRAM views and the specification's SRAM powers, so they are estimates.
+Figures come from signoff-10 (`runs/signoff-10.rst`), the run of release 1.1: `make signoff RUN=signoff-10` of
+commit 61471c3 in a fresh clone with an empty build folder, in one invocation, which built both levels to GDS,
+signed both off and ran the project's checks. `signoff run --release` on the same databases (release-2) judged
+the same figures. Later commits change the hand-off, run records and documents, and none of the files that
+build the layout. Power and IR figures rest on the typical-only SRAM views and the specification's SRAM powers,
+so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,12 +41,12 @@ typical-only SRAM views and the specification's SRAM powers, so they are estimat
 ## Status
 
 **SIGNOFF PASS at both levels from one `make signoff` of commit 61471c3 in a fresh clone with an empty build
-folder (signoff-10, `runs/signoff-10.rst`).** The single invocation built the partition and the top to GDS,
-ECO stage included, and ended SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed);
-14 of the 15 steps of `flow/signoff.sh` pass, the four-state run on the routed netlists among them. The one
-that fails is flat timing, on the partition's clock targets, the item listed in `signoff/pending`. The commits
-after 61471c3 change only run records, documents and the pending list. The release is 1.0, commit 66c5597, which records signoff-6 and
-release-1; signoff-10's run built its hand-off folder (29 files, `make handoff`), and no release has been made from it.
+folder (signoff-10, `runs/signoff-10.rst`), and under the release bars on the same databases (release-2,
+`runs/release-2.rst`).** The single invocation built the partition and the top to GDS, ECO stage included, and
+ended SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed); 14 of the 15 steps of
+`flow/signoff.sh` pass, the four-state run on the routed netlists among them. The one that fails is flat
+timing, on the partition's clock targets, the item listed in `signoff/pending`. Under `--release` the two
+levels passed 27 and 29 checks. The current release is 1.1 (tag `v1.1`), the hand-off of that layout.
 
 What stays open:
 
@@ -96,12 +98,13 @@ after the clamps (commit 45b231c); the unit, top-level and four-state benches pa
 built again. Nothing else in the RTL changed. A later change needs a reason from a report, a review
 or a failing test.
 
-**Release 1.0** is commit 66c5597 (`runs/release-1.rst`). Its hand-off (`make handoff
-RUN=signoff-6`, `doc/integration.rst`) was built from signoff-6's databases and sign-off runs. Since the
-release, the layout changed: the top gates its scan outputs with `scan_mode` after the clamps (commit 45b231c),
-the partition's chains end on flops that `core_rst` clears (commits eb20459, f74350e), and the ECO splits slow
-clock pins on any clock net and slow load pins along a wire (commits f7b1922, 61471c3). signoff-10 signs off
-that layout; no release has been made from it.
+**Release 1.1** is tagged `v1.1` on the commit that adds `runs/release-2.rst`. Its hand-off (`make handoff
+RUN=signoff-10`, 36 files) carries signoff-10's layout, netlists and parasitics, SDC files that OpenSTA reads
+alone, Liberty views with supply pins, and the read-backs of each. `doc/release.rst` lists what changed since
+release 1.0 at the ports, in the netlists, in the layout and in the hand-off. At the ports, `scan_out[13:0]`
+read 0 whenever `scan_mode` is 0 (commit 45b231c), which the SoC's test integration must know.
+
+**Release 1.0** is commit 66c5597 (`runs/release-1.rst`), the hand-off of signoff-6's layout.
 
 ## Building and testing
 
@@ -117,7 +120,9 @@ The test command is
 
 which runs `tests/ci.sh`: the model tests, the unit benches, the four-state run, the drop sum on its generated
 test inputs (one passing, one truncated), the ECO router-log check on its written logs (one passing, two that
-must fail), the scan tracer on its written cases (one passing, one that must fail), sign-off's function checks
+must fail), the scan tracer on its written cases (one passing, one that must fail), the hand-off's read-backs of
+the SDC, the Liberty supply pins and the abstract against a GDS on their written cases in `tests/cases/handoff`
+(one passing each, the damaged ones failing), sign-off's function checks
 (lock, design, bench, coverage, mutants) at both levels, the partition through global placement with its
 constraint and supply checks, sign-off's early checks at both levels, and the floorplan and scan check.
 
@@ -133,6 +138,9 @@ The project's own checks of what sign-off does not judge, each of which was seen
 | `tests/flow/check_floorplan.py` | floorplan and scan targets, utilization and SLVT share of one or both levels |
 | `tests/power/ir_sum.py` | each rail's drop over both levels at 1.25 times peak against 3%, maps of each rail with its scale, worst node, feed points and outlines, and a worst-node table |
 | `tests/flow/route_log.sh` | the check that the ECO's detailed routing ended its last pass with no violation (`check_route_log`), on written router logs |
+| `flow/scripts/handoff_sdc_check.tcl` | one SDC alone in OpenSTA against expected worst and port slacks and flat timing's worst slacks, within 0.5 ps (`make handoff`; `tests/handoff/sdc_cases.sh` on written cases) |
+| `flow/scripts/check_liberty_supplies.py` | `pg_pin` groups, `voltage_map` and related supply pins of every signal pin of a Liberty view (`tests/handoff/liberty_cases.sh`) |
+| `flow/scripts/check_abstract_gds.py` | every pin shape of an abstract on metal of its layer named by the pin in the GDS, and the outline equal to the GDS's boundary (`tests/handoff/abstract_cases.sh`) |
 | `tests/flow/clip_drc.py` | the kit's KLayout deck on a clip around a changed cell: no M1, V1 or M2 marker beside it (for cells that the ECO sizing stage changed, beside sign-off's drawn DRC windows) |
 
 Other targets:
@@ -146,7 +154,7 @@ Other targets:
 | `make eco-pdec_core` | the partition's final database: the ECO on its routed one, which the views, the top and sign-off read |
 | `make views-pdec_core` | the partition's abstract and Liberty views, one corner per session |
 | `make lint` | Verilator lint of the RTL with the stand-in models of the SRAMs and kit cells |
-| `make handoff RUN=NAME` | after both sign-off runs, in `build/handoff`: the merged GDS, netlists and SPEF at SS, TT and FF of both levels, the top's LEF and Liberty at SS, TT and FF, read back into OpenROAD, SDC of both modes, UPF, the IR maps, clamp and power-down reports, and `manifest.tsv` |
+| `make handoff RUN=NAME` | after both sign-off runs and flat timing, in `build/handoff`: the merged GDS, netlists and SPEF at SS, TT and FF of both levels, the top's LEF and Liberty at SS, TT and FF with supply pins, SDC of both modes at each corner with the clock arrivals as numbers, UPF, the IR maps, clamp and power-down reports, the read-backs, and `manifest.tsv` naming the run and commit of each file (`RUN_COMMIT=` where the run recorded none) |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
 | `make tree-reports` | clock arrivals by group (clock gates, registers, SRAM clock pins, port stages) of both levels after the tree and after routing, at SS and FF |
 | `make layout-map` | a picture of the routed top with the partition's cells and SRAMs, the table and the north-edge pins |
@@ -160,6 +168,7 @@ Other targets:
 - `doc/interface.rst`: ports, registers and behaviour at the ports
 - `doc/physical.rst`: floorplan, partition budgets, power grid and bumps, scan, clock structure
 - `doc/design_review.rst`: the review findings and the tests that cover them
+- `doc/release.rst`: release notes, what changed since the previous release
 - `doc/integration.rst`: the hard macro for the SoC (abstract and pins, bumps and rails, power sequence,
   resets, clocks and port budgets, scan chains, UPF, placement, open items)
 - `runs/`: the run table `runs/runs.csv` and a record of each run that decided something
