@@ -6,8 +6,8 @@ Release 1.1
 ===========
 
 Release 1.1 hands over the layout of commit 61471c3, which signoff-10 built from an empty build folder and
-signed off at both levels, and which ``signoff run --release`` passed at both levels (release-2). The tag
-``v1.1`` stands on the commit that adds release-2's record; the README names that commit. Release 1.0
+signed off at both levels, and which ``signoff run --release`` passed at both levels (release-2). Release 1.1
+is commit a257937, tagged ``v1.1``, which adds release-2's record. Release 1.0
 (commit 66c5597) handed over signoff-6's layout of commit 0b51a64.
 
 The outline (212.598 x 141.75 um), the pin positions, the power grid, the bumps and the floorplan of both

@@ -121,7 +121,7 @@ them, and the hand-off uses the via rule.
 Release 1.1
 -----------
 
-The tag ``v1.1`` stands on the commit that adds this record. Its hand-off is the one above. What changed
+Release 1.1 is commit a257937, which adds this record, with the tag ``v1.1``. Its hand-off is the one above. What changed
 since release 1.0 is in ``doc/release.rst``. What it leaves open is in the README's status and in the
 integration notes: the partition's clock spread and insertion (pending), the thinnest hold margin at FF, the
 DRC draw of windows and the 6,579 hold buffers.

@@ -5,16 +5,8 @@ set source_sdc constraints/dory_pdec.$mode.sdc
 
 # libraries
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
-foreach sram {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64} {
-  read_liberty $lib_dir/$sram.lib
-}
+source [file dirname [info script]]/kit_liberty.tcl
+read_kit_liberty $lib_dir $kit_corner {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64}
 
 # netlists and parasitics
 read_verilog $::env(SDC_CORE_NETLIST)

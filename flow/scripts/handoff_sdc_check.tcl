@@ -10,17 +10,8 @@ proc fail {message} {
 }
 
 # libraries
-set lib_dir $::env(CHECK_LIB_DIR)
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
-foreach sram $::env(CHECK_MACROS) {
-  read_liberty $lib_dir/$sram.lib
-}
+source [file dirname [info script]]/kit_liberty.tcl
+read_kit_liberty $::env(CHECK_LIB_DIR) $kit_corner $::env(CHECK_MACROS)
 
 # netlists and parasitics
 foreach netlist $::env(CHECK_NETLISTS) {

@@ -18,16 +18,8 @@ proc names {objects} {
 # libraries
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set kit_corner [dict get {slow SS fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${kit_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit_corner}_nldm_211120.lib.gz
-}
-foreach sram {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64} {
-  read_liberty $lib_dir/$sram.lib
-}
+source [file dirname [info script]]/../../flow/scripts/kit_liberty.tcl
+read_kit_liberty $lib_dir $kit_corner {fakeregfile_128x64 fakeram7_128x64 fakeram_256x64}
 
 # netlists
 read_verilog $::env(FLAT_CORE_NETLIST)

@@ -46,7 +46,7 @@ folder (signoff-10, `runs/signoff-10.rst`), and under the release bars on the sa
 ended SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed); 14 of the 15 steps of
 `flow/signoff.sh` pass, the four-state run on the routed netlists among them. The one that fails is flat
 timing, on the partition's clock targets, the item listed in `signoff/pending`. Under `--release` the two
-levels passed 27 and 29 checks. The current release is 1.1 (tag `v1.1`), the hand-off of that layout.
+levels passed 27 and 29 checks. The current release is 1.1, commit a257937 (tag `v1.1`), the hand-off of that layout.
 
 What stays open:
 
@@ -98,7 +98,7 @@ after the clamps (commit 45b231c); the unit, top-level and four-state benches pa
 built again. Nothing else in the RTL changed. A later change needs a reason from a report, a review
 or a failing test.
 
-**Release 1.1** is tagged `v1.1` on the commit that adds `runs/release-2.rst`. Its hand-off (`make handoff
+**Release 1.1** is commit a257937 (tag `v1.1`), which adds `runs/release-2.rst`. Its hand-off (`make handoff
 RUN=signoff-10`, 36 files) carries signoff-10's layout, netlists and parasitics, SDC files that OpenSTA reads
 alone, Liberty views with supply pins, and the read-backs of each. `doc/release.rst` lists what changed since
 release 1.0 at the ports, in the netlists, in the layout and in the hand-off. At the ports, `scan_out[13:0]`
