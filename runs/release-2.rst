@@ -59,6 +59,11 @@ stand-alone files (one per corner) in place of one, and three new read-back repo
    sdc: PASS
    handoff: 36 files in .../build/handoff, manifest.tsv
 
+After the release commit, commit 33b63da moved the kit's Liberty list of flat timing and of the SDC scripts
+into one procedure. Flat timing on signoff-10's files gave the same four summaries, line for line, and
+``make handoff`` at 33b63da gave the same 36 files: every SHA-256 in the manifest is equal, except that of
+``reports/abstract_gds.log``, whose run-time line differs.
+
 Each stand-alone SDC was read by a plain ``sta`` in an empty environment with the hand-off's two netlists
 and SPEF and the kit's Liberty. Its worst slacks equal flat timing's (same SPEF) and the slacks with the
 helper, and every port's worst setup and hold slack equals the one with the helper to 0.01 ps:
