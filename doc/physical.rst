@@ -425,8 +425,10 @@ Flow
        checks setup and hold, and fails on any pin over a limit after a fresh extraction (eco-size-1). When it
        fails on the unrepaired base layout, the ECO with its routing runs after all and sizing follows on its
        database. When it fails on the routed ECO's database, one more round of the ECO repairs that database
-       against its own extraction and routes again, and sizing follows once more. The stage prefixes the via cells of its GDS and runs again when the content of the routed
-       database or of its scripts changes
+       against its own extraction and routes again, and sizing follows once more. The ECO and its routing run
+       again when the content of the base layout, of their scripts or of the partition's settings changes; the
+       sizing stage, which prefixes the via cells of its GDS, when the content of the routed database or of its
+       scripts changes
    * - ``views-pdec_core``
      - the partition's LEF and one Liberty view for each of the slow, typical and fast corners, each written in
        a session of its own with its copy for the top's clock tree, from the database of ``VIEW_STAGE`` (the ECO's final database by default; 4_cts
@@ -440,6 +442,11 @@ Flow
    * - ``check-floorplan``
      - the floorplan and scan targets, by default on the partition at global placement;
        ``CHECK_STAGE=3_place CHECK_LEVELS="pdec_core dory_pdec"`` checks both placed levels
+
+Each stage of both levels keeps a stamp of its inputs' content (settings, constraints, hooks, and for the
+top the partition's views) beside its result, and is cleared by ORFS's clean target of that stage when the
+stamp differs, so that a change of content reruns it and every later stage in a kept build folder. ORFS
+itself reruns a stage by the dates of its own inputs.
 
 A run uses four threads unless ``FLOW_CORES`` gives another count. ``make signoff`` builds the partition with
 fourteen, since its flow runs alone on the machine's fifteen cores, and the top with eight, beside the

@@ -17,6 +17,42 @@ ORFS_CORE = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/pdec_core/config.mk WORK_HOME=$(FL
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/dory_pdec/config.mk WORK_HOME=$(FLOW_BUILD)/dory_pdec \
            PARTITION_VIEWS=$(CORE_VIEWS)
 
+# Content stamps. ORFS runs a stage again when one of its own inputs is newer than its result, and it reads
+# neither the project's hooks nor its settings. Each stage below keeps a stamp of those files' content beside
+# its result. Where the stamp differs, or is missing, ORFS's clean target of that stage runs first, so that the
+# stage and, by date, every later one run again. A change of date alone reruns nothing that ORFS would not.
+stamped = \
+	stamp=$$({ cat $(3); echo "$(FLOW_DONT_USE)"; } | sha256sum | cut -c1-64) && \
+	if [ "$$(cat $(1).stamp 2>/dev/null)" != "$$stamp" ]; then rm -f $(1).stamp && $(2); fi && \
+	$(4) && echo $$stamp > $(1).stamp
+
+RTL_SOURCES = $(PROJECT_DIR)/rtl/files.f $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/rtl/*/*.sv))
+SCRIPTS = $(FLOW_DIR)/scripts
+CORE_SETTINGS = $(FLOW_DIR)/pdec_core/config.mk $(FLOW_DIR)/common.mk $(FLOW_DIR)/floorplan.mk \
+                $(sort $(wildcard $(PROJECT_DIR)/constraints/pdec_core.*.sdc))
+CORE_SYNTH_INPUTS = $(CORE_SETTINGS) $(SCRIPTS)/synth.tcl $(RTL_SOURCES)
+CORE_FLOORPLAN_INPUTS = $(CORE_SETTINGS) $(FLOW_DIR)/pdec_core/pins.tcl $(FLOW_DIR)/pdec_core/macros.tcl \
+                        $(FLOW_DIR)/pdec_core/pdn.tcl $(SCRIPTS)/pdn_vias.tcl $(SCRIPTS)/scan_swap.tcl \
+                        $(SCRIPTS)/floorplan_util.tcl
+CORE_PLACE_INPUTS = $(CORE_SETTINGS) $(SCRIPTS)/scan_stitch.tcl
+CORE_CTS_INPUTS = $(CORE_SETTINGS) $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/clock_util.tcl \
+                  $(SCRIPTS)/clock_trim.tcl
+CORE_ROUTE_INPUTS = $(CORE_SETTINGS) $(SCRIPTS)/grt_layers.tcl $(SCRIPTS)/grt_clock_split.tcl $(SCRIPTS)/clock_util.tcl
+TOP_SETTINGS = $(FLOW_DIR)/dory_pdec/config.mk $(FLOW_DIR)/common.mk $(FLOW_DIR)/floorplan.mk \
+               $(sort $(wildcard $(PROJECT_DIR)/constraints/dory_pdec.*.sdc))
+TOP_SYNTH_INPUTS = $(TOP_SETTINGS) $(SCRIPTS)/synth.tcl $(RTL_SOURCES)
+# the partition's views are read from the floorplan on, and their copies for the tree in the tree stage
+TOP_FLOORPLAN_INPUTS = $(TOP_SETTINGS) $(FLOW_DIR)/dory_pdec/pins.tcl $(FLOW_DIR)/dory_pdec/macros.tcl \
+                       $(FLOW_DIR)/dory_pdec/pdn.tcl $(FLOW_DIR)/dory_pdec/floorplan.tcl \
+                       $(FLOW_DIR)/dory_pdec/join_ground.tcl $(SCRIPTS)/pdn_vias.tcl $(SCRIPTS)/scan_swap.tcl \
+                       $(SCRIPTS)/floorplan_util.tcl $(CORE_VIEWS)/pdec_core.lef $(CORE_VIEWS)/pdec_core_slow.lib \
+                       $(CORE_VIEWS)/pdec_core_typ.lib $(CORE_VIEWS)/pdec_core_fast.lib
+TOP_PLACE_INPUTS = $(TOP_SETTINGS) $(FLOW_DIR)/dory_pdec/post_place.tcl $(FLOW_DIR)/dory_pdec/place_clamps.tcl \
+                   $(FLOW_DIR)/dory_pdec/port_buffers.tcl $(SCRIPTS)/scan_stitch.tcl
+TOP_CTS_INPUTS = $(TOP_SETTINGS) $(SCRIPTS)/pre_cts.tcl $(SCRIPTS)/post_cts.tcl $(SCRIPTS)/clock_util.tcl \
+                 $(SCRIPTS)/clock_trim.tcl $(CORE_VIEWS)/pdec_core_slow.lib $(CORE_VIEWS)/pdec_core_fast.lib
+TOP_ROUTE_INPUTS = $(TOP_SETTINGS) $(FLOW_DIR)/dory_pdec/trim_edge.tcl
+
 CORE_RESULTS = $(FLOW_BUILD)/pdec_core/results/asap7/pdec_core/base
 TOP_RESULTS = $(FLOW_BUILD)/dory_pdec/results/asap7/dory_pdec/base
 CORE_VIEWS = $(FLOW_BUILD)/pdec_core/views
@@ -28,22 +64,22 @@ CORE_VIEWS = $(FLOW_BUILD)/pdec_core/views
 
 # partition
 synth-pdec_core:
-	$(ORFS_CORE) $(CORE_RESULTS)/1_2_yosys.v
+	$(call stamped,$(CORE_RESULTS)/1_synth,$(ORFS_CORE) clean_synth,$(CORE_SYNTH_INPUTS),$(ORFS_CORE) $(CORE_RESULTS)/1_2_yosys.v)
 
 floorplan-pdec_core: synth-pdec_core
-	$(ORFS_CORE) floorplan
+	$(call stamped,$(CORE_RESULTS)/2_floorplan,$(ORFS_CORE) clean_floorplan,$(CORE_FLOORPLAN_INPUTS),$(ORFS_CORE) floorplan)
 
 place-pdec_core: floorplan-pdec_core
-	$(ORFS_CORE) place
+	$(call stamped,$(CORE_RESULTS)/3_place,$(ORFS_CORE) clean_place,$(CORE_PLACE_INPUTS),$(ORFS_CORE) place)
 
 cts-pdec_core: place-pdec_core
-	$(ORFS_CORE) cts
+	$(call stamped,$(CORE_RESULTS)/4_cts,$(ORFS_CORE) clean_cts,$(CORE_CTS_INPUTS),$(ORFS_CORE) cts)
 
 route-pdec_core: cts-pdec_core
-	$(ORFS_CORE) route
+	$(call stamped,$(CORE_RESULTS)/5_route,$(ORFS_CORE) clean_route,$(CORE_ROUTE_INPUTS),$(ORFS_CORE) route)
 
 final-pdec_core: route-pdec_core
-	$(ORFS_CORE) finish
+	$(call stamped,$(CORE_RESULTS)/6_final,$(ORFS_CORE) clean_finish,$(CORE_SETTINGS),$(ORFS_CORE) finish)
 
 # The last violations are repaired by an ECO on the routed database, in a variant of its own, which then
 # takes the flow's final report and GDS; the base variant stops at its routed and filled database. The ECO
@@ -51,8 +87,8 @@ final-pdec_core: route-pdec_core
 # clock pin over ECO_CLOCK_SLEW or negative slack needs new cells and wires, and so the ECO's repair and its
 # detailed routing; otherwise the base layout goes to the sizing stage as it is. The ECO's detailed routing
 # runs in sessions of its own, at most three, each from the ECO's globally routed database: after DRT-1231 the
-# next one first unroutes the named cells' nets. The routed ECO runs again only when the base variant's layout
-# is newer. A sizing stage then reads the limits
+# next one first unroutes the named cells' nets. The routed ECO runs again when the content of the base
+# variant's layout, of its scripts or of its settings changes. A sizing stage then reads the limits
 # against the parasitics of the ECO's final wires and changes drivers' cells without new wires (eco_size.tcl);
 # it and everything after it run again when the content of the routed database or of its scripts changes. Its
 # database is the partition's final one: the views, the top and sign-off read it. Its via cells take the
@@ -66,11 +102,14 @@ ECO_CLOCK_SLEW = 60
 # signal load pins over this slew at SS (ps), behind a driver inside it, get a buffer halfway along their wire;
 # 90 percent of the library's 320 ps limit, the margin that the ECO's repair_design keeps
 ECO_WIRE_SLEW = 288
+ECO_ROUTE_INPUTS = $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_need.tcl \
+                   $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/clock_util.tcl $(SCRIPTS)/eco_size_util.tcl \
+                   $(SCRIPTS)/route_check.tcl $(CORE_SETTINGS)
 ECO_SIZE_INPUTS = $(FLOW_DIR)/scripts/eco_size_extract.tcl $(FLOW_DIR)/scripts/eco_size.tcl \
                   $(FLOW_DIR)/scripts/eco_size_check.tcl $(FLOW_DIR)/scripts/eco_size_util.tcl \
                   $(FLOW_DIR)/scripts/route_check.tcl
 fill-pdec_core: route-pdec_core
-	$(ORFS_CORE) $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc
+	$(call stamped,$(CORE_RESULTS)/6_1_fill,$(ORFS_CORE) clean_finish,$(CORE_SETTINGS),$(ORFS_CORE) $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc)
 
 # the ECO's repair and its detailed routing, which writes the variant's 6_1_routed
 # (ECO_ROUND_2 does the same from the routed database of a first round, against its own extraction)
@@ -104,9 +143,11 @@ ECO_SIZE = \
 # detailed routing draws the nets near every change anew (signoff-9's ECO left a placement buffer at 314.9 ps
 # against a target of 310.4 that no cell of its footprint met).
 eco-pdec_core: fill-pdec_core
-	if [ ! -f $(CORE_FINAL)/6_1_routed.odb ] || [ $(CORE_RESULTS)/6_1_fill.odb -nt $(CORE_FINAL)/6_1_routed.odb ]; then \
+	route_stamp=$$({ cat $(ECO_ROUTE_INPUTS); echo "$(FLOW_DONT_USE) $(ECO_CLOCK_SLEW) $(ECO_WIRE_SLEW)"; } \
+	  | sha256sum | cut -c1-64) && \
+	if [ ! -f $(CORE_FINAL)/6_1_routed.odb ] || [ "$$(cat $(CORE_FINAL)/eco_route.stamp 2>/dev/null)" != "$$route_stamp" ]; then \
 	  mkdir -p $(CORE_FINAL) && \
-	  rm -f $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/eco_need.txt \
+	  rm -f $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/eco_need.txt $(CORE_FINAL)/eco_route.stamp \
 	    $(CORE_FINAL)/eco_free_cells.txt $(CORE_FINAL)/eco_routed $(CORE_FINAL)/eco_round2 && \
 	  cp $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(CORE_FINAL)/ && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_need.tcl RUN_LOG_NAME_STEM=eco_need \
@@ -119,7 +160,8 @@ eco-pdec_core: fill-pdec_core
 	    $(ECO_ROUTE) && touch $(CORE_FINAL)/eco_routed; \
 	  else \
 	    echo "eco: no verdict in $(CORE_FINAL)/eco_need.txt"; exit 1; \
-	  fi; \
+	  fi && \
+	  echo $$route_stamp > $(CORE_FINAL)/eco_route.stamp; \
 	fi
 	stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
 	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ "$$(cat $(CORE_FINAL)/eco_size.stamp 2>/dev/null)" != "$$stamp" ]; then \
@@ -166,22 +208,22 @@ views-pdec_core: $(VIEW_TARGET)
 
 # top
 synth-dory_pdec:
-	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
+	$(call stamped,$(TOP_RESULTS)/1_synth,$(ORFS_TOP) clean_synth,$(TOP_SYNTH_INPUTS),$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v)
 
 floorplan-dory_pdec: synth-dory_pdec views-pdec_core
-	$(ORFS_TOP) floorplan
+	$(call stamped,$(TOP_RESULTS)/2_floorplan,$(ORFS_TOP) clean_floorplan,$(TOP_FLOORPLAN_INPUTS),$(ORFS_TOP) floorplan)
 
 place-dory_pdec: floorplan-dory_pdec
-	$(ORFS_TOP) place
+	$(call stamped,$(TOP_RESULTS)/3_place,$(ORFS_TOP) clean_place,$(TOP_PLACE_INPUTS),$(ORFS_TOP) place)
 
 cts-dory_pdec: place-dory_pdec
-	$(ORFS_TOP) cts PARTITION_TREE=_tree
+	$(call stamped,$(TOP_RESULTS)/4_cts,$(ORFS_TOP) clean_cts,$(TOP_CTS_INPUTS),$(ORFS_TOP) cts PARTITION_TREE=_tree)
 
 route-dory_pdec: cts-dory_pdec
-	$(ORFS_TOP) route
+	$(call stamped,$(TOP_RESULTS)/5_route,$(ORFS_TOP) clean_route,$(TOP_ROUTE_INPUTS),$(ORFS_TOP) route)
 
 final-dory_pdec: route-dory_pdec
-	$(ORFS_TOP) finish
+	$(call stamped,$(TOP_RESULTS)/6_final,$(ORFS_TOP) clean_finish,$(TOP_SETTINGS),$(ORFS_TOP) finish)
 
 # the top's abstract, with both rails and ground as pins, and its Liberty views, one corner per session
 TOP_VIEWS = $(FLOW_BUILD)/dory_pdec/views

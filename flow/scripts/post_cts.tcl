@@ -34,6 +34,9 @@ dict for {leaf_net iterms} $hung {
 }
 
 source $::env(PROJECT_DIR)/flow/scripts/clock_trim.tcl
+if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
+  source $::env(PROJECT_DIR)/flow/scripts/scan_reorder.tcl
+}
 
 # Port budgets count from the mean clock arrival, which exists only now that the tree is built.
 set ::clock_tree_built 1

@@ -71,12 +71,37 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
 }
 
-set hold_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    incr hold_buffers
+# hold buffers by what they feed
+# repair_timing -hold names its cells hold<N>, inside a module too. Each is followed through further hold
+# buffers to the pins that it feeds: scan if only scan inputs, functional if no scan input, mixed if both.
+set block [ord::get_db_block]
+set hold_kinds [dict create scan 0 functional 0 mixed 0]
+proc hold_loads {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set next [$load getInst]
+      if {[regexp {(^|/)hold[0-9]+$} [$next getName]]} {
+        lappend found {*}[hold_loads $next]
+      } else {
+        lappend found [expr {[[$load getMTerm] getName] eq "SI" ? "scan" : "functional"}]
+      }
+    }
+    if {[llength [[$iterm getNet] getBTerms]]} {
+      lappend found functional
+    }
   }
+  return $found
 }
+foreach inst [$block getInsts] {
+  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+  set loads [lsort -unique [hold_loads $inst]]
+  set kind [expr {$loads eq "scan" ? "scan" : ("scan" in $loads ? "mixed" : "functional")}]
+  dict incr hold_kinds $kind
+}
+set hold_buffers [tcl::mathop::+ {*}[dict values $hold_kinds]]
 
 set report [open $::env(REPORTS_DIR)/tree_$::env(TREE_STAGE)_$corner.rpt w]
 puts $report "clock arrival at $corner, $::env(TREE_STAGE), $parasitics parasitics (ps)"
@@ -91,6 +116,7 @@ dict for {name times} $groups {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts $report [format "%-10s %6d %8.1f %8.1f %8.1f %8.1f" $name [llength $times] $low $high $mean [expr {$high - $low}]]
 }
-puts $report "hold buffers in the database: $hold_buffers"
+puts $report "hold buffers in the database: $hold_buffers (scan inputs only [dict get $hold_kinds scan],\
+  scan and functional [dict get $hold_kinds mixed], functional only [dict get $hold_kinds functional])"
 close $report
 puts [exec cat $::env(REPORTS_DIR)/tree_$::env(TREE_STAGE)_$corner.rpt]
