@@ -14,9 +14,9 @@ along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz wit
 Figures come from signoff-10 (`runs/signoff-10.rst`), the run of release 1.1: `make signoff RUN=signoff-10` of
 commit 61471c3 in a fresh clone with an empty build folder, in one invocation, which built both levels to GDS,
 signed both off and ran the project's checks. `signoff run --release` on the same databases (release-2) judged
-the same figures. Later commits change the hand-off, run records and documents, and none of the files that
-build the layout. Power and IR figures rest on the typical-only SRAM views and the specification's SRAM powers,
-so they are estimates.
+the same figures. Since release 1.1 (commit a257937) the partition's tree and hold settings changed on main
+(probe cts-4); no `make signoff` has run on them, so the table is release 1.1's. Power and
+IR figures rest on the typical-only SRAM views and the specification's SRAM powers, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,6 +48,15 @@ ended SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 pass
 timing, on the partition's clock targets, the item listed in `signoff/pending`. Under `--release` the two
 levels passed 27 and 29 checks. The current release is 1.1, commit a257937 (tag `v1.1`), the hand-off of that layout.
 
+Work toward release 1.2 has changed the partition's settings on main, and no `make signoff` has run on them
+(`runs/cts-4.rst`). The partition's tree is now built of SLVT BUFx12, hold is repaired with a margin of 9.3 ps
+(the 99th percentile of the hold that signoff-10's endpoints lost at FF between the tree stage and sign-off),
+and the scan chains are reordered by clock leaf after the tree. On signoff-10's placement that gave 1,027 hold
+buffers at the tree stage instead of 6,886 and registers at 252.3 to 277.5 ps at SS (25.2 ps of spread), and
+the base layout routed to 0 violations with setup +33.8 ps and hold +6.1 ps in the flow's extraction. The ECO's
+second round was still routing that probe when these figures were written, so nothing after routing has been
+judged by sign-off.
+
 What stays open:
 
 - The partition's clock tree misses two of its targets in flat timing at SS: its registers spread over 40.8 ps
@@ -59,13 +68,14 @@ What stays open:
   +11.1 in signoff-8. Sign-off's path: one inverter from `u_decoder/cw_rows[3]` to
   `u_result/g_handoff[1].row_count[3]`, whose clock comes through the clock gate `u_result/g_handoff[1].u_gate`
   and arrives 26.2 ps after the launching register's (202.1 against 175.9 ps at FF), the gated-branch imbalance
-  of R11. Why it grew since signoff-8 was not traced.
+  of R11. About 19 ps of it is the 5 percent derate on two clock paths that share nothing below the clock port
+  (the free registers on the `clk_regs` tree, the gates on the `clk` tree), and most of the other 10.8 ps, which
+  came after the tree stage, is the ECO's clock split on `clknet_1_1_0_clk` (`runs/cts-4.rst`).
 - The ECO's second round (sizing failing on the ECO's routed database starts one more round of repair and
-  routing against that database's own extraction) has run only against a mock of the flow's calls, since
-  signoff-10's sizing stage found nothing to do (`runs/eco-wire-1.rst`).
-- The routed ECO (`make eco-pdec_core`) runs again when the base layout's database is newer than the ECO's, by
-  file dates, not by content: a change to the ECO's scripts alone does not rerun it in a kept build folder. An
-  empty build folder, as in `make signoff` from a fresh clone, is not affected.
+  routing against that database's own extraction) first ran in probe cts-4, whose sizing stopped on one buffer;
+  its outcome is not yet recorded.
+- Every stage now runs again when its inputs' content changes (commit 1bb27b7), which was tried against a mock
+  of ORFS only; signoff-10 ran with the rule by dates, from an empty build folder.
 - The gate-level four-state run logs 89 always-on flops unknown in the first 31 ns, during the reset
   handshake: the descriptor queue's read pointers and their synchronizer, which `status_clear` clears at the
   handshake's end. The same line comes from the synthesized netlists; the run's checks start after it
@@ -73,10 +83,9 @@ What stays open:
 - Sign-off's mutant draw at the top has one survivor in the scan-output gate that no RTL test can reach,
   since the partition's RTL ties its scan outputs to 0 (`runs/mutants.rst`).
 - Sign-off's DRC judges a draw of 46 of the partition's 228 windows.
-- The ECO stage's detailed routing starts with a pass over the whole partition (41 min 52 s in signoff-10); the
-  routed partition holds 6,579 hold buffers (signoff-10's tree report), most of which drive scan inputs
-  (6,180 of 6,404 in cts-3), since the hold margin of 20 ps exceeds the scan hop; the SLVT clock buffers of
-  cts-3 were not adopted.
+- The ECO stage's detailed routing starts with a pass over the whole partition (41 min 52 s in signoff-10).
+  signoff-10's routed partition holds 7,133 hold buffers, 6,436 of them on scan inputs (its tree report
+  counted 6,579, missing those inside modules), because the hold margin of 20 ps exceeded the scan hop.
 
 The way here, run by run, is in `runs/` (signoff-1 to signoff-10, with the route, clock-tree and ECO records
 between them).
@@ -156,7 +165,7 @@ Other targets:
 | `make lint` | Verilator lint of the RTL with the stand-in models of the SRAMs and kit cells |
 | `make handoff RUN=NAME` | after both sign-off runs and flat timing, in `build/handoff`: the merged GDS, netlists and SPEF at SS, TT and FF of both levels, the top's LEF and Liberty at SS, TT and FF with supply pins, SDC of both modes at each corner with the clock arrivals as numbers, UPF, the IR maps, clamp and power-down reports, the read-backs, and `manifest.tsv` naming the run and commit of each file (`RUN_COMMIT=` where the run recorded none) |
 | `make check-floorplan` | floorplan and scan targets of the placed design |
-| `make tree-reports` | clock arrivals by group (clock gates, registers, SRAM clock pins, port stages) of both levels after the tree and after routing, at SS and FF |
+| `make tree-reports` | clock arrivals by group (clock gates, registers, SRAM clock pins, port stages) and hold buffers by what they feed (scan inputs, logic) of both levels after the tree and after routing, at SS and FF |
 | `make layout-map` | a picture of the routed top with the partition's cells and SRAMs, the table and the north-edge pins |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` at each, then the project's own checks (`flow/signoff.sh`), the four-state run on the routed netlists among them; takes hours |
 | `SO_DIR=build/signoff/dory_pdec SO_CORNER=SS openroad -no_init -exit tests/flow/slack_by_clock.tcl` | sign-off's endpoint slacks of a level sorted by capture clock (the `hclk` figures above) |
