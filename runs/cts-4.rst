@@ -120,10 +120,20 @@ The ECO split two leaf nets of ``clk_regs`` and three signal nets along their wi
 rerouted 3,929 nets. On its routed database the sizing stage found setup +38.0 ps and hold +6.6 ps, and two
 pins over a limit, and stopped on ``u_decoder/g_path[0].u_path/place8374``, a ``BUFx2`` that no cell of its
 footprint brought under the 310.4 ps target. The ECO's second round, which repairs that database against its
-own extraction, then started. It is the first time that the round has run on a layout. When this record was
-written, its detailed routing had not ended, so no figure after routing comes from sign-off yet: the tree
-after routing, the hold buffers after routing by kind, power, cell count, SLVT share and the slacks at both
-levels and flat are still open.
+own extraction, then started, the first time that the round ran on a layout, and stopped at once:
+
+.. code-block:: text
+
+   Error: eco.tcl, 77 invalid command name "NULL"
+
+The first round's clock buffer ``clkbuf_eco_1`` was already in the database, so that creating it again gave no
+instance. The ECO now numbers its clock and wire buffers from the first free number, and the clock-buffer
+procedure stops with the name when it cannot create one. The second round was started again by hand on the
+first round's database with those scripts: it split ``clknet_5_28__leaf_clk_regs`` and three signal nets
+(among them ``u_decoder/u_mask_store/net5962``, 32 of 94 loads over 288 ps), added 10 hold buffers and
+rerouted 2,805 nets. When this record was written, its detailed routing had not ended, so no figure after
+routing comes from sign-off yet: the tree after routing, the hold buffers after routing by kind, power, cell
+count, SLVT share and the slacks at both levels and flat are still open.
 
 What was not tried: clock nets routed ahead of the signal nets with a non-default rule, and a balance of the
 gated branches on the routed database. The analysis of signoff-10 found that about 19 ps of the 26.2 ps by

@@ -43,6 +43,9 @@ proc buffer_clock_pins {iterms leaf_net name} {
   }
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
+  if {$buffer eq "NULL" || $net eq "NULL"} {
+    error "clock buffer: the name $name or ${name}_net is taken"
+  }
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net

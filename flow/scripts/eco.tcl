@@ -6,6 +6,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 
 set block [ord::get_db_block]
+
+# The ECO's own cells are numbered from the first free number, because a second round reads the first round's.
+proc free_index {block prefix} {
+  set index 1
+  while {[$block findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -66,11 +76,10 @@ foreach net [$block getNets] {
     }
   }
 }
-set count 0
 dict for {leaf_name iterms} $slow_pins {
   set leaf_net [$block findNet $leaf_name]
   lappend clock_touched $leaf_net
-  set buffer [buffer_clock_pins $iterms $leaf_net "clkbuf_eco_[incr count]"]
+  set buffer [buffer_clock_pins $iterms $leaf_net "clkbuf_eco_[free_index $block clkbuf_eco]"]
   if {$buffer ne ""} {
     lappend clock_touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
   }
@@ -131,8 +140,9 @@ foreach net [$block getNets] {
   incr wire_nets
   puts [format "eco: wire slew on %s, %d of %d loads over %.0f ps, buffer at (%.2f, %.2f)" [$net getName] \
           $count [expr {[llength [$net getITerms]] - 1}] $wire_slew $x $y]
+  set index [free_index $block wirebuf_eco]
   insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
-    -buffer_name wirebuf_eco_$wire_nets -net_name wirenet_eco_$wire_nets
+    -buffer_name wirebuf_eco_$index -net_name wirenet_eco_$index
 }
 puts "eco: $wire_nets nets with load pins over $wire_slew ps split halfway"
 

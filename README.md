@@ -72,8 +72,9 @@ What stays open:
   (the free registers on the `clk_regs` tree, the gates on the `clk` tree), and most of the other 10.8 ps, which
   came after the tree stage, is the ECO's clock split on `clknet_1_1_0_clk` (`runs/cts-4.rst`).
 - The ECO's second round (sizing failing on the ECO's routed database starts one more round of repair and
-  routing against that database's own extraction) first ran in probe cts-4, whose sizing stopped on one buffer;
-  its outcome is not yet recorded.
+  routing against that database's own extraction) first ran in probe cts-4, whose sizing stopped on one buffer.
+  It stopped on a name that the first round had taken, was mended, and was routing again when these figures
+  were written; its outcome is not yet recorded.
 - Every stage now runs again when its inputs' content changes (commit 1bb27b7), which was tried against a mock
   of ORFS only; signoff-10 ran with the rule by dates, from an empty build folder.
 - The gate-level four-state run logs 89 always-on flops unknown in the first 31 ns, during the reset
