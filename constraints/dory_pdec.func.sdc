@@ -77,8 +77,8 @@ set_output_delay {*}$hclk_edge -max 1000 [get_ports scan_out[15]]
 set_output_delay {*}$hclk_edge -min 0 [get_ports scan_out[15]]
 
 # reset
-# rst_n is asynchronous to both clocks and enters a two-flop synchronizer in each domain, so only its delay to
-# their first stages is bounded
+# rst_n is asynchronous to both clocks and enters a two-flop synchronizer in the clk domain only (the hclk side is
+# reset through a request and acknowledge handshake from there), so only its delay to that first stage is bounded
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -188,6 +188,7 @@ module dory_pdec (
     .hresetn      (hresetn),
     .scan_en      (scan_en),
     .c2h_rst      (c2h_rst),
+    .settling     (clk_busy_h),
     .push         (push),
     .push_data    (push_data),
     .entries_h    (entries_h),

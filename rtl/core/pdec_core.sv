@@ -74,6 +74,7 @@ module pdec_core #(
   logic [13:0] mg_e_block;
   logic        mg_done;
   logic        mg_busy;
+  logic        mg_abort;
 
   // mask store
   logic        mask_clear;
@@ -162,6 +163,7 @@ module pdec_core #(
     .mg_mode          (mg_mode),
     .mg_e_block       (mg_e_block),
     .mg_done          (mg_done),
+    .mg_abort         (mg_abort),
     .mg_busy          (mg_busy),
     .mask_ready       (mask_ready),
     .mask_release     (mask_release),
@@ -249,6 +251,7 @@ module pdec_core #(
     .pc_wm       (mg_pc_wm),
     .mode        (mg_mode),
     .e_block     (mg_e_block),
+    .abort       (mg_abort),
     .busy        (mg_busy),
     .done        (mg_done),
     .tbl_lock    (tbl_lock),

@@ -12,6 +12,7 @@ module pdec_maskgen (
   input  logic        pc_wm,
   input  logic [1:0]  mode,
   input  logic [13:0] e_block,
+  input  logic        abort,
   output logic        busy,
   output logic        done,
 
@@ -410,6 +411,12 @@ module pdec_maskgen (
         Lock: begin
           if (tbl_grant) begin
             state <= Scan;
+          end else if (abort) begin
+            // the UCI has failed, so its build ends here rather than wait for the table
+            mask_done <= 1'b1;
+            tbl_lock <= 1'b0;
+            done <= 1'b1;
+            state <= Idle;
           end
         end
         Scan: begin

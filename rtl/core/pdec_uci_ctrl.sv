@@ -35,6 +35,7 @@ module pdec_uci_ctrl (
   output logic [1:0]  mg_mode,
   output logic [13:0] mg_e_block,
   input  logic        mg_done,
+  output logic        mg_abort,
   input  logic        mg_busy,
 
   // decoder
@@ -520,6 +521,9 @@ module pdec_uci_ctrl (
       end
     end
   end
+
+  // a build for a UCI that has failed need not finish
+  assign mg_abort = buffer_state[mg_buffer] == BufferBuilding && buffer_abort[mg_buffer];
 
   // status
   always_ff @(posedge clk) begin

@@ -183,7 +183,8 @@ module pdec_ahb_slave (
   end
 
   // transfers towards the clk side
-  assign push        = (state == DESC_PUSH) && ahb_hreadyout;
+  // a DESC write whose data phase meets hresetn low is abandoned, not stored
+  assign push        = (state == DESC_PUSH) && ahb_hreadyout && hresetn;
   assign push_data   = {ahb_hwdata[29:16], ahb_hwdata[10:0]};
   assign table_issue = (state == TABLE_ISSUE) && !clk_busy_h && !table_busy;
   assign table_op    = ctrl_q ? OP_CTRL : (write_q ? OP_WRITE : OP_READ);

@@ -3,6 +3,7 @@ module pdec_desc_queue (
   input  logic        hresetn,
   input  logic        scan_en,
   input  logic        c2h_rst,
+  input  logic        settling,
   input  logic        push,
   input  logic [24:0] push_data,
   output logic [3:0]  entries_h,
@@ -25,6 +26,7 @@ module pdec_desc_queue (
   logic [3:0]  wptr;
   logic [3:0]  wptr_gray;
   logic [3:0]  wptr_next;
+  logic [3:0]  wptr_count;
   logic [3:0]  rptr_gray_h;
   logic [3:0]  rptr_h;
   logic [3:0]  reset_wptr;
@@ -86,9 +88,12 @@ module pdec_desc_queue (
 
   assign rptr_h = rptr_gray_h ^ (rptr_gray_h >> 1) ^ (rptr_gray_h >> 2) ^ (rptr_gray_h >> 3);
 
-  // hresetn discards what was queued before it, so the count restarts at the write pointer
-  assign used_h = wptr - rptr_h;
-  assign kept_h = wptr - reset_wptr;
+  // A DESC write counts from the cycle it completes, so that the address phase of a write pipelined behind
+  // it sees it in full and space. hresetn discards what was queued before it, so the count restarts at the
+  // write pointer.
+  assign wptr_count = wptr + {3'd0, push};
+  assign used_h     = wptr_count - rptr_h;
+  assign kept_h     = wptr_count - reset_wptr;
 
   always_ff @(posedge hclk) begin
     if (c2h_rst) begin
@@ -102,7 +107,10 @@ module pdec_desc_queue (
     end
   end
 
-  assign entries_h = drain_h ? kept_h : used_h;
+  // The write pointer clears as soon as the clk reset reaches hclk, and the copy of the read pointer only
+  // after the clk side has cleared it and its synchronizer has passed it, so the count reads 0 until both
+  // have settled (settling covers that time).
+  assign entries_h = settling ? 4'd0 : (drain_h ? kept_h : used_h);
   assign full_h    = entries_h[3];
   assign space_h   = !used_h[3];
 

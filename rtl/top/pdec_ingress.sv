@@ -95,12 +95,13 @@ module pdec_ingress (
     end
   end
 
-  // claimed descriptors of streams lost at power failure
+  // claimed descriptors of streams lost at power failure, counting a stream that the beat in the port
+  // register starts in the same cycle, since the flush drops that beat
   always_ff @(posedge clk) begin
     if (clk_reset) begin
       discard <= 2'd0;
     end else if (power_lost) begin
-      discard <= claims;
+      discard <= claims_next;
     end else if (discard_pop) begin
       discard <= discard - 2'd1;
     end

@@ -16,6 +16,7 @@ module tb_maskgen;
   logic        pc_wm;
   logic [1:0]  mode;
   logic [13:0] e_block;
+  logic        abort = 1'b0;
   logic        busy;
   logic        done;
   logic        tbl_lock;
