@@ -19,15 +19,6 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# clock tree and hold repair
-# The tree's stage delay sets the insertion, so the partition's tree is built of SLVT buffers (cts-3, cts-4).
-# The hold margin is the 99th percentile of the hold that signoff-10's endpoints lost at FF between the tree
-# stage and sign-off; the repair at global route and the ECO's take the tail (cts-4). The chains are reordered
-# by clock leaf after the tree, so that most scan hops see no skew.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-export HOLD_SLACK_MARGIN = 9.3
-export SCAN_REORDER = 1
-
 # floorplan
 export DIE_AREA = 0 0 $(PARTITION_WIDTH) $(PARTITION_HEIGHT)
 export CORE_AREA = $(PARTITION_CORE_AREA)
