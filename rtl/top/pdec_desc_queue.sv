@@ -41,6 +41,7 @@ module pdec_desc_queue (
   logic [3:0]  wptr_c;
   logic [3:0]  target;
   logic        drain_c;
+  logic        h2c_rst_q;
   logic        take;
   logic        drain_step;
 
@@ -112,7 +113,7 @@ module pdec_desc_queue (
   // have settled (settling covers that time).
   assign entries_h = settling ? 4'd0 : (drain_h ? kept_h : used_h);
   assign full_h    = entries_h[3];
-  assign space_h   = !used_h[3];
+  assign space_h   = !settling && !used_h[3];
 
   // read side
   pdec_sync #(.WIDTH(4)) u_wptr_sync (
@@ -131,11 +132,18 @@ module pdec_desc_queue (
                       && !staged;
   assign rptr_next  = rptr + 4'd1;
 
+  // The write pointer and the reset cross in separate synchronizers, so the target follows the pointer for
+  // one cycle beyond the reset. A write completed before hresetn fell then reaches the target, and the first
+  // write after hresetn rises is stored nearly two hclk cycles later, after the last load.
+  always_ff @(posedge clk) begin
+    h2c_rst_q <= h2c_rst;
+  end
+
   always_ff @(posedge clk) begin
     if (status_clear) begin
       target  <= 4'd0;
       drain_c <= 1'b0;
-    end else if (h2c_rst) begin
+    end else if (h2c_rst || h2c_rst_q) begin
       target  <= wptr_c;
       drain_c <= 1'b1;
     end else if (rptr == target) begin
