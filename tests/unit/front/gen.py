@@ -4,11 +4,13 @@ import argparse
 import os
 import random
 import sys
+from pathlib import Path
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
 
 import pdec_model as model  # noqa: E402
+from gen_vectors import VectorSet  # noqa: E402
 
 MODE_CODE = {'rep': 0, 'punct': 1, 'short': 2}
 # error kinds of a matcher stream
@@ -146,6 +148,23 @@ def write_mask(table_path, case_path, seed):
     return len(pairs)
 
 
+# partition: a UCI whose stream ends early while the table is held, then one that decodes
+
+def write_abort(folder, seed):
+    rng = random.Random(seed)
+    Q = model.polar_sequence()
+    vectors = VectorSet('abort', Q)
+    A, E = 100, 400
+    code = model.encode_uci(A, E, [rng.randint(0, 1) for _ in range(A)], Q)
+    beats = model.stream_beats(E, [8 if bit == 0 else -8 for bit in code])[:40]
+    beats[-1] = (beats[-1][0], 1, beats[-1][2])
+    failed = vectors.add(A, E, beats, 'in_last at beat 40 of 50')
+    decoded = vectors.add_random(A, E, None, rng)
+    assert failed.failed and decoded.beats[-1][2]
+    vectors.write(Path(folder))
+    return len(vectors.descs)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--out', default=os.path.join(HERE, '..', '..', '..', 'build', 'front'))
@@ -159,6 +178,8 @@ def main():
     count = write_mask(os.path.join(args.out, 'table.hex'), os.path.join(args.out, 'mask.txt'),
                        args.seed)
     print(f"mask: {count} masks")
+    count = write_abort(args.out, args.seed)
+    print(f"abort: {count} UCIs")
 
 
 if __name__ == '__main__':

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Builds and runs the front-end testbenches. Exit status is nonzero on any failure.
+# RTL_DIR selects another copy of the RTL, BUILD_DIR another build area.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/front
+out=${BUILD_DIR:-$root/build/front}
 vectors=$root/build/vectors
 python=${PYTHON:-$root/build/venv/bin/python}
 threads=${THREADS:-4}
@@ -14,7 +15,7 @@ if [ ! -f "$vectors/table.hex" ]; then
   "$python" "$root/model/gen_vectors.py" "$vectors" || exit 1
 fi
 
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 models="$rtl/models/fakeram7_128x64.sv $rtl/models/fakeram_256x64.sv $rtl/models/fakeregfile_128x64.sv"
 libs="$rtl/lib/pdec_ram_128x64.sv $rtl/lib/pdec_ram_256x64.sv $rtl/lib/pdec_regfile_128x64.sv"
 gates="$rtl/lib/pdec_clock_gate.sv $root/tests/bench/kit_cells.sv"
@@ -72,6 +73,13 @@ if build tb_core "$here/tb_core.sv" $models $libs $gates "$rtl/lib/pdec_sync.sv"
   for set in short ratematch pc seg illegal noisy workload; do
     run tb_core +vectors="$vectors/$set" +table="$vectors/table.hex" +stress=1
   done
+else
+  failed=$((failed + 1))
+fi
+
+# failed UCI while the table is held, then a decoded one
+if build tb_core_abort "$here/tb_core_abort.sv" $models $libs $gates "$rtl/lib/pdec_sync.sv" "$rtl"/core/*.sv; then
+  run tb_core_abort +vectors="$out/abort" +table="$vectors/table.hex"
 else
   failed=$((failed + 1))
 fi

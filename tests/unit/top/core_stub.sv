@@ -40,6 +40,9 @@ module pdec_core (
   int          decode_time = 40;
   int          frame_errors = 0;
 
+  // descriptor seen by each stream start, as {e, a}
+  logic [24:0] paired [$];
+
   typedef enum logic [1:0] {TABLE, DECODE, RESULT, WAIT} state_t;
 
   typedef struct {
@@ -140,6 +143,7 @@ module pdec_core (
           frame_errors <= frame_errors + 1;
         end
         pop_q   <= 1'b1;
+        paired.push_back({desc_e, desc_a});
         u.a     = desc_a;
         u.e     = desc_e;
         u.beats = 13'd1;

@@ -162,6 +162,52 @@ module tb_top;
     check({name, " ERROR takes two cycles"}, (xfer_waits == 1) && (xfer_err_waits == 1));
   endtask
 
+  // transfers to one address with no idle cycle between them, write i carrying burst_wdata[i]
+  logic [31:0] burst_wdata [$];
+  logic [31:0] burst_rdata [$];
+  logic        burst_err [$];
+  int          burst_waits [$];
+  int          burst_err_waits [$];
+
+  task automatic ahb_back_to_back(input logic write, input logic [11:0] addr, input int count);
+    burst_rdata.delete();
+    burst_err.delete();
+    burst_waits.delete();
+    burst_err_waits.delete();
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = addr;
+    ahb_hwrite = write;
+    ahb_hsize  = 3'd2;
+    for (int i = 0; i < count; i++) begin
+      int waits = 0;
+      int err_waits = 0;
+      @(posedge hclk);
+      #(DRIVE);
+      ahb_hwdata = write ? burst_wdata[i] : 32'hDEAD_BEEF;
+      if (i == count - 1) begin
+        ahb_hsel   = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      forever begin
+        @(negedge hclk);
+        if (ahb_hreadyout || waits > 5000) begin
+          break;
+        end
+        waits++;
+        if (ahb_hresp) begin
+          err_waits++;
+        end
+      end
+      burst_rdata.push_back(ahb_hrdata);
+      burst_err.push_back(ahb_hresp);
+      burst_waits.push_back(waits);
+      burst_err_waits.push_back(err_waits);
+    end
+    @(posedge hclk);
+    #(DRIVE);
+  endtask
+
   task automatic hwait(input int n);
     repeat (n) @(posedge hclk);
     #(DRIVE);
@@ -1032,6 +1078,220 @@ module tb_top;
     check("no pop without a descriptor", dut.u_core.frame_errors == errors);
   endtask
 
+  task automatic wait_power_on();
+    while (pwr_ack !== 1'b1) begin
+      @(posedge clk);
+    end
+    @(posedge hclk);
+    #(DRIVE);
+  endtask
+
+  // empty queue and cleared pointers, decoder powered
+  task automatic restart_clk_side();
+    int busy;
+    fork
+      pulse_rst_n(4);
+      wait_clk_side(busy);
+    join
+    wait_power_on();
+  endtask
+
+  // a stream started by the beat taken at edge 1 of a pwr_good loss loses its descriptor (Power handshake)
+  task automatic test_loss_first_at_edge_1();
+    logic [31:0] sum;
+    logic [31:0] status;
+    logic        offered;
+    group = "first beat at edge 1 of a pwr_good loss";
+    restart_clk_side();
+    load_table(9000);
+    push_desc(11'd28, 14'd157);
+    push_desc(11'd40, 14'd200);
+    hwait(4);
+    dut.u_core.paired.delete();
+
+    // pwr_good = 0 captured at edge 0, D1's first beat offered from edge 0
+    @(negedge clk);
+    pwr_good = 1'b0;
+    void'(add_stream(20, 9001));
+    sum = add_stream(25, 9002);
+    @(posedge clk);
+    @(negedge clk);
+    offered = in_valid && in_first && in_ready && pwr_ack;
+    @(posedge clk);
+    @(negedge clk);
+    check("first beat taken at edge 1", offered && !pwr_ack && (source.size() == 44));
+
+    fork
+      begin
+        repeat (49) @(posedge clk);
+        #(DRIVE);
+        pwr_good = 1'b1;
+      end
+      begin
+        repeat (30) @(posedge clk);
+        @(posedge hclk);
+        #(DRIVE);
+        read_status(status);
+      end
+    join
+    check("started stream's descriptor removed, the other kept", status[12:8] == 5'd1);
+
+    wait_power_on();
+    expect_uci(11'd40, sum, 1'b0);
+    wait_results(3000);
+    compare_results("next stream decoded with its own descriptor");
+    check("each stream paired with its own descriptor",
+          (dut.u_core.paired.size() == 1) && (dut.u_core.paired[0] == {14'd200, 11'd40}));
+    hwait(10);
+    read_status(status);
+    check("queue empty and in_ready 0 afterwards", (status[12:8] == 5'd0) && (in_ready === 1'b0));
+  endtask
+
+  // a DESC write whose data phase meets a one-cycle hresetn is discarded (Requests that meet, Descriptor queue)
+  task automatic test_desc_cut_by_hresetn();
+    logic [31:0] sum;
+    logic [31:0] status;
+    group = "DESC write cut by hresetn";
+    load_table(9100);
+    for (int phase = 0; phase < 8; phase++) begin
+      restart_clk_side();
+      ahb_write(CTRL_ADDR, 32'd3);
+
+      // H0 placed in the eighth of the clk period given by phase, counted from a clk edge
+      do begin
+        @(posedge hclk);
+      end while (((($time + 2 * HCLK_HALF) % (2 * CLK_HALF)) * 8 / (2 * CLK_HALF)) != phase);
+      #(DRIVE);
+      ahb_hsel   = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr  = DESC_ADDR;
+      ahb_hwrite = 1'b1;
+      ahb_hsize  = 3'd2;
+      @(posedge hclk);
+      #(DRIVE);
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_hwdata = {2'd0, 14'd200, 5'd0, 11'd40};
+      hresetn    = 1'b0;
+      @(posedge hclk);
+      #(DRIVE);
+      hresetn = 1'b1;
+
+      hwait(20);
+      read_status(status);
+      check($sformatf("phase %0d cut write not queued", phase), (status[12:8] == 5'd0) && (in_ready === 1'b0));
+      if ((status[12:8] != 5'd0) || (in_ready !== 1'b0)) begin
+        $display("  entries %0d in_ready %b", status[11:8], in_ready);
+      end
+
+      ahb_write(CTRL_ADDR, 32'd3);
+      dut.u_core.paired.delete();
+      push_desc(11'd100, 14'd300);
+      sum = add_stream(38, 9200 + phase);
+      expect_uci(11'd100, sum, 1'b0);
+      wait_results(3000);
+      compare_results($sformatf("phase %0d next DESC decoded", phase));
+      check($sformatf("phase %0d stream paired with its own descriptor", phase),
+            (dut.u_core.paired.size() == 1) && (dut.u_core.paired[0] == {14'd300, 11'd100}));
+      hwait(10);
+      read_status(status);
+      check($sformatf("phase %0d queue empty and in_ready 0 afterwards", phase),
+            (status[12:8] == 5'd0) && (in_ready === 1'b0));
+      if ((status[12:8] != 5'd0) || (in_ready !== 1'b0)) begin
+        $display("  entries %0d in_ready %b", status[11:8], in_ready);
+      end
+    end
+  endtask
+
+  // a DESC write pipelined behind the eighth finds the queue full (Registers, AHB-Lite behaviour)
+  task automatic test_desc_back_to_back();
+    logic [31:0] sum;
+    logic [31:0] status;
+    logic        ok = 1'b1;
+    group = "back-to-back DESC writes";
+    restart_clk_side();
+    load_table(9300);
+    read_status(status);
+    check("queue empty before", status[12:8] == 5'd0);
+    burst_wdata.delete();
+    for (int i = 0; i < 9; i++) begin
+      burst_wdata.push_back({2'd0, 14'(8 * (i + 1)), 5'd0, 11'(20 + 30 * i)});
+    end
+    ahb_back_to_back(1'b1, DESC_ADDR, 9);
+    for (int i = 0; i < 8; i++) begin
+      ok = ok && (burst_err[i] === 1'b0) && (burst_waits[i] == 0);
+    end
+    check("eight writes OKAY with no wait state", ok);
+    check("ninth write gives ERROR", burst_err[8] === 1'b1);
+    check("ninth ERROR takes two cycles", (burst_waits[8] == 1) && (burst_err_waits[8] == 1));
+    read_status(status);
+    check("8 entries and full", status[12:8] == 5'h18);
+    if (status[12:8] != 5'h18) begin
+      $display("  STATUS %08h", status);
+    end
+
+    dut.u_core.paired.delete();
+    for (int i = 0; i < 8; i++) begin
+      sum = add_stream(i + 1, 9310 + i);
+      expect_uci(11'(20 + 30 * i), sum, 1'b0);
+    end
+    wait_results(3000);
+    compare_results("eight UCIs decoded");
+    ok = dut.u_core.paired.size() == 8;
+    for (int i = 0; i < 8 && i < dut.u_core.paired.size(); i++) begin
+      ok = ok && (dut.u_core.paired[i] == {burst_wdata[i][29:16], burst_wdata[i][10:0]});
+    end
+    check("streams paired with the eight descriptors in order", ok);
+    hwait(10);
+    read_status(status);
+    check("ninth descriptor dropped", (status[12:8] == 5'd0) && (in_ready === 1'b0));
+  endtask
+
+  // entries and full of an empty queue read through rst_n (Registers)
+  task automatic test_status_through_rst_n();
+    logic [31:0] sum;
+    logic [31:0] status;
+    logic        in_reset_seen = 1'b0;
+    logic        entries_ok = 1'b1;
+    logic        full_ok = 1'b1;
+    logic        okay = 1'b1;
+    group = "STATUS through rst_n";
+
+    restart_clk_side();
+    load_table(9400);
+    for (int i = 0; i < 3; i++) begin
+      push_desc(11'(64 + 32 * i), 14'd16);
+      sum = add_stream(2, 9401 + i);
+      expect_uci(11'(64 + 32 * i), sum, 1'b0);
+    end
+    wait_results(3000);
+    compare_results("three UCIs decoded");
+    hwait(10);
+    read_status(status);
+    check("queue empty before rst_n", status[12:8] == 5'd0);
+
+    fork
+      ahb_back_to_back(1'b0, STATUS_ADDR, 40);
+      begin
+        hwait(4);
+        pulse_rst_n(4);
+      end
+    join
+    foreach (burst_rdata[i]) begin
+      in_reset_seen = in_reset_seen || burst_rdata[i][4];
+      okay          = okay && (burst_err[i] === 1'b0) && (burst_waits[i] == 0);
+      if ((burst_rdata[i][12:8] != 5'd0) && entries_ok && full_ok) begin
+        $display("  read %0d of %0d STATUS %08h", i, burst_rdata.size(), burst_rdata[i]);
+      end
+      entries_ok = entries_ok && (burst_rdata[i][11:8] == 4'd0);
+      full_ok    = full_ok && !burst_rdata[i][12];
+    end
+    check("reads OKAY with no wait state, spanning clk_in_reset", okay && in_reset_seen && !burst_rdata[$][4]);
+    check("entries 0 in every read", entries_ok);
+    check("full 0 in every read", full_ok);
+    wait_power_on();
+  endtask
+
   initial begin
     repeat (4) @(posedge hclk);
     #(DRIVE);
@@ -1058,6 +1318,10 @@ module tb_top;
     test_power_loss();
     test_full_rate();
     test_staged_hresetn();
+    test_loss_first_at_edge_1();
+    test_desc_cut_by_hresetn();
+    test_desc_back_to_back();
+    test_status_through_rst_n();
 
     $display("measured: clk_in_reset falls %0d hclk cycles after rst_n rises", release_time);
     $display("measured: rst_n clk_in_reset %0d hclk cycles, TABLE waits %0d..%0d, TBL_CTRL waits %0d, first push waits %0d",
