@@ -266,8 +266,9 @@ stream starts, and descriptors not yet claimed stay in the always-on queue. Ever
 taken in full and its UCIs are decoded and delivered into the result port stage. At the first edge D at which
 the partition has been idle for two cycles the clamps close, and at edge D+1 ``core_rst`` is asserted and
 ``pwr_ack`` falls. VDD_DEC may be removed only after ``pwr_ack`` is seen at 0. D has no fixed bound, because
-the drain waits for the ingress source to finish every started stream and for the result port to accept
-the results. A ``pwr_req`` that returns to 1 before edge D cancels the power-down.
+the drain waits for the ingress source to finish every started stream, for the result port to accept the
+results and, when a started UCI's mask is not yet built while table_valid is 0 (after ``hresetn`` or during a
+load), for the next completed load. A ``pwr_req`` that returns to 1 before edge D cancels the power-down.
 
 ``pwr_good`` = 0 captured while the partition is on or waking closes the clamps, asserts ``core_rst`` and
 drops ``pwr_ack`` together at edge 1. UCIs inside the partition are lost with their descriptors, and a result
@@ -283,10 +284,11 @@ Resets
 ======
 
 ``rst_n`` is asynchronous and passes a two-flop synchronizer. It must be held low for at least two ``clk``
-cycles. ``hresetn`` is a synchronous reset of the ``hclk`` domain with the AHB-Lite budget. Each side
-completes its reset through the other, so both clocks must run while either reset is applied. At power-on both
-resets are asserted together. After ``rst_n`` rises, STATUS.clk_in_reset clears 6 to 8 ``hclk`` cycles later,
-and the wake sequence follows if ``pwr_req`` and ``pwr_good`` are high.
+cycles. ``hresetn`` is a synchronous reset of the ``hclk`` domain with the AHB-Lite budget. It must be held
+low for at least two ``clk`` cycles (one ``hclk`` cycle at the rated clocks). Each side completes its reset
+through the other, so both clocks must run while either reset is applied. At power-on both resets are
+asserted together. After ``rst_n`` rises, STATUS.clk_in_reset clears 6 to 8 ``hclk`` cycles later, and the
+wake sequence follows if ``pwr_req`` and ``pwr_good`` are high.
 
 .. list-table:: Effect of each reset applied alone
    :header-rows: 1
@@ -348,7 +350,7 @@ Clocks and port budgets
      - on both clock pins in shift mode
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps. Every crossing between ``clk`` and ``hclk`` is
-synchronized inside the macro, so the SoC needs no relation between the two clocks.
+synchronized inside the macro, so the SoC needs no phase relation between the two clocks.
 
 A budget is the delay outside the macro that the macro allows, counted from the mean arrival of the port's
 clock at the macro's own registers. An input budget is the latest arrival of the input after that edge, an

@@ -79,7 +79,8 @@ external input or output delay, from the clock port, that the block meets at its
      - 1
      - hclk
      - 1250 ps
-     - Fabric reset, active low, asserted and released in step with ``hclk``.
+     - Fabric reset, active low, asserted and released in step with ``hclk``. Hold it low for at least
+       two ``clk`` cycles (one ``hclk`` cycle at the rated clocks).
    * - ``ahb_hsel``
      - in
      - 1
@@ -348,7 +349,9 @@ write.
    * - [3]
      - core_busy
      - 0
-     - A UCI is inside the decoder or its result has not yet left the decoder.
+     - A UCI is inside the decoder or its result has not yet left the decoder. A failed UCI counts
+       until its failed beat has left the decoder and a mask build begun for it has ended. Such a build
+       never waits for a table load.
    * - [4]
      - clk_in_reset
      - 1 during ``rst_n``
@@ -376,9 +379,10 @@ AHB-Lite behaviour
 A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 at a rising edge of
 ``hclk`` (the end of the address phase). The data phase begins in the following cycle. Register
 transfers complete in the first data-phase cycle with no wait state. TABLE and TBL_CTRL transfers
-insert wait states (``ahb_hreadyout`` = 0) until the ``clk`` side has carried them out, which takes
-5 to 7 ``hclk`` cycles, and longer while a mask build holds the table. A DESC write inserts wait
-states only in the case described under "First access after a reset".
+insert wait states (``ahb_hreadyout`` = 0) until the ``clk`` side has carried them out, which gives a
+data phase of 5 to 7 ``hclk`` cycles (4 to 6 wait states). TABLE transfers wait longer while a mask
+build holds the table. TBL_CTRL transfers do not. A DESC write inserts wait states only in the case
+described under "First access after a reset".
 
 An ERROR response takes two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0, then ``ahb_hresp``
 = 1 with ``ahb_hreadyout`` = 1. A transfer with an ERROR response has no effect. The conditions are:
@@ -411,9 +415,11 @@ Descriptor queue
 
 The queue holds 8 descriptors in always-on logic, in the order written. A DESC write that completes
 with OKAY always adds exactly one descriptor. The values of A and E are not checked on entry. A
-descriptor reaches the ``clk`` side at most 4 ``clk`` cycles after its DESC write completes. The
-descriptor at the head is taken by the decoder together with the first beat of its stream. Queued
-descriptors are kept while the decoder is powered down.
+descriptor reaches the ``clk`` side at most 4 ``clk`` cycles after its DESC write completes. With the
+port stage free and no stream open, ``in_ready`` rises at the latest at the fourth ``clk`` edge after
+the ``hclk`` edge that completes the write. The descriptor at the head is taken by the decoder
+together with the first beat of its stream. Queued descriptors are kept while the decoder is powered
+down.
 
 Table load
 ----------
@@ -426,9 +432,9 @@ Table entry i is Q_i of TS 38.212, Table 5.3.1.2-1 (i = 0 to 1023). A load runs 
    becomes 0 in either case.
 
 A reset of either domain clears table_valid and load_active. A load_done that finds load_active at 0
-(because it had no load_start, or a reset came after the load_start) leaves table_valid at 0, so that
-a partly written table is never used. A TBL_CTRL write with both bits set acts as load_start followed
-by load_done. A write with neither bit set has no effect.
+(because it had no load_start, or a reset came after the load_start) leaves table_valid unchanged (0
+after a reset or a load_start), so that a partly written table is never used. A TBL_CTRL write with
+both bits set acts as load_start followed by load_done. A write with neither bit set has no effect.
 
 A TABLE write stores bits [25:16] and [9:0] of the write data, and a TABLE read returns them with
 every other bit 0. A TABLE access waits while a mask build holds the table. TABLE writes do not
@@ -475,7 +481,8 @@ Results
 
 A result beat is transferred in each ``clk`` cycle in which ``res_valid`` and ``res_ready`` are both
 1. ``res_valid``, ``res_data``, ``res_last`` and ``res_crc_ok`` come from flops, are held until the beat
-is taken, and a new beat can follow in every cycle.
+is taken, and a new beat can follow in every cycle. Beats of one message can be several cycles apart.
+For a two-block UCI the beats that hold only block 0's bits leave before block 1 is decoded.
 
 A UCI with payload bits a_0 to a_(A-1) gives ceil(A/32) beats, in descriptor order. Beat b carries
 ``res_data[j]`` = a_(32b+j), with 0 in bit positions beyond A. ``res_last`` is 1 on the last beat.
@@ -486,12 +493,15 @@ bit.
 A failed UCI returns exactly one beat with ``res_data`` = 0, ``res_last`` = 1 and ``res_crc_ok`` = 0,
 and increments REJECTS. A UCI fails if its descriptor is out of range (A below 12 or above 1066, E
 below 1 or above 8192, or more information and CRC bits than its code block can carry) or if its
-stream fails as described above.
+stream fails as described above. A failed UCI needs no mask and is answered without waiting for a
+table load, in descriptor order.
 
 DEC_CYCLES is written once for every decoded codeword (twice for a two-block UCI), with the number of
 decoder cycles from the start to the end of that codeword. Bit 31 inverts with each update, so that
 software can detect a new value. An update reaches the register within about 20 ``clk`` cycles of
-the end of the codeword, and if several codewords end within that time only the last is shown.
+the end of the codeword, and if several codewords end within that time only the last is shown. A
+failed UCI is counted in REJECTS when its stream has been consumed, which can be before its failed
+beat leaves, and the count reaches the register as a DEC_CYCLES update does.
 
 Power handshake
 ---------------
@@ -544,9 +554,9 @@ normally afterwards. If ``pwr_req`` returns to 1 before edge D, the power-down i
 If ``pwr_good`` = 0 is captured at edge 0 while the decoder is powered up or powering up, the clamps
 close, the decoder reset is asserted and ``pwr_ack`` falls, all at edge 1. Every UCI inside the
 decoder is lost together with its descriptor, descriptors claimed by streams that had started are
-removed from the queue, and the ingress stage resynchronizes. A result message that had begun on the
-result port is completed by one beat with ``res_data`` = 0, ``res_last`` = 1 and ``res_crc_ok`` = 0.
-Unclaimed descriptors stay in the queue.
+removed from the queue, and the ingress stage resynchronizes. A result message with a beat in the
+result port stage or already delivered is completed, after the beats already there, by one beat with
+``res_data`` = 0, ``res_last`` = 1 and ``res_crc_ok`` = 0. Unclaimed descriptors stay in the queue.
 
 While the decoder is off every decoder output is held at 0 by the clamps, so ``in_ready`` is 0, no
 result beat enters the result port stage and STATUS.core_busy reads 0.

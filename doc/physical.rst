@@ -202,10 +202,12 @@ Gray-coded pointers, so it is bounded by one ``clk`` period (1,176 ps) without c
 check. ``rst_n`` has the same bound to the first stage of its synchronizers.
 
 Both levels have a functional and a shift mode. In shift mode both clock ports carry the 10 ns scan clock and
-``scan_en`` and ``scan_mode`` are held at 1. The implementation flow reads the functional constraints with
-``scan_en`` and ``scan_mode`` left free and without driving cells (``constraints/*.flow.sdc``), so that shift
-paths get hold repair and the partition's timing views carry no driver in their arcs. Cells and nets are
-derated by 5 percent both ways, and the SRAMs, which have a typical view only, by 10 percent.
+``scan_en`` and ``scan_mode`` are held at 1. The implementation flow reads the functional constraints without
+driving cells (``constraints/*.flow.sdc``), so that the partition's timing views carry no driver in their
+arcs. The partition's flow constraints leave ``scan_en`` and ``scan_mode`` free, so that shift paths get hold
+repair. The top's flow constraints hold ``scan_mode`` at 0 and take ``scan_en`` out of setup, so that paths
+from ``scan_en`` are repaired for hold alone. Cells and nets are derated by 5 percent both ways, and the SRAMs,
+which have a typical view only, by 10 percent.
 
 Power grid
 ==========

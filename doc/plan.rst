@@ -432,6 +432,173 @@ channel slot while the current codeword decodes. The result unit reads the previ
 the other half of the history memory. A codeword does not start while the history half it would
 use is still being read.
 
+Partition ports
+---------------
+
+``pdec_core`` has one parameter, ``LIST_SIZE`` (4 to 8). The top leaves it at its default of 4, so a
+list of another size is set on the partition itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 6 64
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock.
+   * - ``core_rst``
+     - in
+     - 1
+     - clk
+     - Synchronous reset, active high, from the power controller.
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - Shift enable. Also holds every clock gate open.
+   * - ``scan_mode``
+     - in
+     - 1
+     - clk
+     - Test mode. Not used inside the partition.
+   * - ``scan_in``
+     - in
+     - 14
+     - clk
+     - Inputs of chains 0 to 13.
+   * - ``scan_out``
+     - out
+     - 14
+     - clk
+     - Outputs of chains 0 to 13. Tied to 0 in the RTL until the flow stitches the chains.
+   * - ``desc_valid``
+     - in
+     - 1
+     - clk
+     - The queue head holds a descriptor whose stream has started, given on ``desc_a`` and ``desc_e``.
+   * - ``desc_a``
+     - in
+     - 11
+     - clk
+     - A of the head descriptor.
+   * - ``desc_e``
+     - in
+     - 14
+     - clk
+     - E of the head descriptor.
+   * - ``desc_pop``
+     - out
+     - 1
+     - clk
+     - One-cycle pulse. The head descriptor was sampled at the edge that raised it, and the queue
+       drops it. A descriptor is taken only while ``llr_valid`` is 1.
+   * - ``llr_valid``
+     - in
+     - 1
+     - clk
+     - A beat is offered by the ingress port stage.
+   * - ``llr_data``
+     - in
+     - 48
+     - clk
+     - Eight LLRs, lane j in bits [6j+5:6j].
+   * - ``llr_first``
+     - in
+     - 1
+     - clk
+     - First beat of a stream.
+   * - ``llr_last``
+     - in
+     - 1
+     - clk
+     - Last beat of a stream.
+   * - ``llr_ready``
+     - out
+     - 1
+     - clk
+     - The partition takes the beat offered in this cycle. It rises only after the matcher has
+       started on the stream's descriptor.
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - A result beat is offered. It is held with the beat's data until the beat is taken.
+   * - ``res_data``
+     - out
+     - 32
+     - clk
+     - 32 payload bits.
+   * - ``res_last``
+     - out
+     - 1
+     - clk
+     - Last beat of a UCI result.
+   * - ``res_crc_ok``
+     - out
+     - 1
+     - clk
+     - On the last beat, every code block of the UCI passed its CRC.
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - The result port stage takes the beat offered in this cycle.
+   * - ``tbl_lock``
+     - out
+     - 1
+     - clk
+     - Table request, held for a whole mask build. It falls without a grant if the build's UCI has
+       failed.
+   * - ``tbl_grant``
+     - in
+     - 1
+     - clk
+     - The table belongs to the partition. The table controller raises it only while table_valid is
+       1 and no TABLE or TBL_CTRL access is pending, and holds it until ``tbl_lock`` falls.
+   * - ``tbl_rd_en``
+     - out
+     - 1
+     - clk
+     - Read of the table word at ``tbl_rd_addr``, issued only while ``tbl_grant`` is 1.
+   * - ``tbl_rd_addr``
+     - out
+     - 8
+     - clk
+     - Table word j, which holds entries 4j to 4j + 3.
+   * - ``tbl_rd_data``
+     - in
+     - 64
+     - clk
+     - The word read, entry 4j + i in bits [16i+9:16i]. It is sampled in the second cycle after the
+       one with ``tbl_rd_en`` = 1 (a read latency of two cycles).
+   * - ``core_busy``
+     - out
+     - 1
+     - clk
+     - A UCI taken by the partition, its mask build or its result is still inside the partition.
+   * - ``dec_cycles``
+     - out
+     - 13
+     - clk
+     - Decoder cycles of the last decoded codeword.
+   * - ``dec_cycles_valid``
+     - out
+     - 1
+     - clk
+     - One-cycle pulse for each decoded codeword, in the cycle in which ``dec_cycles`` first shows
+       its count.
+   * - ``uci_reject``
+     - out
+     - 1
+     - clk
+     - One-cycle pulse for each failed UCI, once its stream has been consumed.
+
 Stage step
 ----------
 
@@ -579,6 +746,10 @@ they decode:
      - 18
      - 88
      - 294
+
+The first beats of a stream wait in the ingress port stage while the descriptor's parameters are
+derived. With the matcher idle, the fourth beat is taken 13 cycles after the first, and the stated
+rates hold from then on.
 
 While a codeword is matched, the root steps of the codeword being decoded win the channel
 memories for at most N/4 cycles of that codeword's N. The next codeword is therefore matched
