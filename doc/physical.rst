@@ -362,30 +362,19 @@ east and hands them its easternmost flop, so that the chains stay balanced: chai
 matcher lanes, ends on ``u_matcher/beat_read`` that way. The kit's scan
 flop has an inverting output only, so each flop of a chain inverts the bit that it passes on, and a chain of n
 flops delivers a bit inverted n times. The order of each chain is written beside the placed database
-(``scan_chains.txt``, first flop first).
-
-In the partition the chains are reordered by clock leaf once the tree is built (``SCAN_REORDER``): a chain
-keeps its flops, its scan input net and its last flop, the flops of one leaf net follow each other in their
-stitched order, and the leaves follow the mean place of their flops in it. The net that fed a flop's old
-successor feeds its new one. A hop within one leaf sees no skew and keeps the flop's own hold slack (15.2 ps
-at FF with ideal clocks, cts-3), so hold repair leaves it alone. In cts-4 the hops within a leaf rose from 175
-to 291 of each chain's 651 to 548 to 577, and the tree stage's hold buffers fell from 3,317 to 1,027. The new
-order is written beside the tree's database (``scan_chains_cts.txt``).
+(``scan_chains.txt``, first flop first). The flow can also reorder the partition's chains by clock leaf once
+the tree is built (``SCAN_REORDER``), which the layout does not use.
 
 Clock tree
 ==========
 
-The tree builder runs from each clock port with ``BUFx12`` buffers, SLVT ones in the partition, whose stage
-delay sets its insertion (cts-3, cts-4), and its wires are estimated on M5 instead of the platform's average
-layer. SRAM clock pins leave their nets while the tree is built, so that the
+The tree builder runs from each clock port with ``BUFx12`` buffers, and its wires are estimated on M5
+instead of the platform's average layer. SRAM clock pins leave their nets while the tree is built, so that the
 builder does not give them a macro tree of their own, and each joins afterwards the leaf net of the nearest
 register behind the same port or clock gate. Once the tree exists the constraints are read again, so that the
 port budgets count from the mean arrival at the registers, and setup and hold are repaired. Hold repair may
 use the kit's HB delay cells, which the platform's list of barred cells otherwise takes out with the other xp
-cells. The partition repairs hold with a margin of 9.3 ps, the 99th percentile of the hold that signoff-10's
-endpoints lost at FF between the tree stage and sign-off (cts-4); the repair at global route, with the same
-margin, and the ECO's on the extracted routed database take the tail. The top keeps 20 ps, which covers what
-route-1 lost. With ``BUFx2`` alone it placed 10,351 buffers at the partition's tree stage (route-2), mostly on SRAM
+cells. With ``BUFx2`` alone it placed 10,351 buffers at the partition's tree stage (route-2), mostly on SRAM
 inputs, and their legalization moved flops away from their leaf buffers. The top's tree
 needs the partition's views from its own tree's database, because before that tree the partition's clock port
 carries the load of all its registers.

@@ -105,8 +105,12 @@ layout was built again. A third change came after the freeze for a failing test:
 and signoff-7 read the top's `scan_out[2]` unknown in functional mode, because the partition's chains end on flops
 without reset and their clamps open in functional mode. The top now gates `scan_out[13:0]` with `scan_mode`
 after the clamps (commit 45b231c); the unit, top-level and four-state benches passed with it before the layout was
-built again. Nothing else in the RTL changed. A later change needs a reason from a report, a review
-or a failing test.
+built again. A fourth change came after the freeze for five failing tests at the ports (`runs/ports-1.rst`,
+commits 1bb59ed and bc53625): a stream after a `pwr_good` loss or a one-cycle `hresetn` could take the
+descriptor before its own, a ninth back-to-back DESC write got OKAY, STATUS read 13 entries during `rst_n`, and
+a failed UCI kept `core_busy` at 1 until the next table load. Each test failed before the mend and passes after
+it, and the layout was built again from the mended RTL. Nothing else in the RTL changed. A later change needs a
+reason from a report, a review or a failing test.
 
 **Release 1.1** is commit a257937 (tag `v1.1`), which adds `runs/release-2.rst`. Its hand-off (`make handoff
 RUN=signoff-10`, 36 files) carries signoff-10's layout, netlists and parasitics, SDC files that OpenSTA reads
