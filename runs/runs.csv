@@ -44,3 +44,5 @@ signoff-9 pdec_core,route,8.3,,16.1,,0,
 signoff-10 pdec_core,signoff,12.6,0.0,9.3,,0,12622
 signoff-10 dory_pdec,signoff,31.9,0.0,13.1,,0,737
 cts-4 pdec_core,route,33.8,,6.1,0,0,
+signoff-11 pdec_core,signoff,19.6,0.0,12.6,,0,12643
+signoff-11 dory_pdec,signoff,20.4,0.0,12.5,,0,733

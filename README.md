@@ -7,76 +7,74 @@ list decoder. The decoder and its SRAMs form the partition `pdec_core` on the sw
 AHB-Lite slave, the descriptor queue, the reliability table and the port stages stay on VDD_AON in a strip
 along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts.
 
-![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-10, make layout-map)](runs/layout.png)
+![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-11, make layout-map)](runs/layout.png)
 
 ## Targets and results
 
-Figures come from signoff-10 (`runs/signoff-10.rst`), the run of release 1.1: `make signoff RUN=signoff-10` of
-commit 61471c3 in a fresh clone with an empty build folder, in one invocation, which built both levels to GDS,
-signed both off and ran the project's checks. `signoff run --release` on the same databases (release-2) judged
-the same figures. Since release 1.1 (commit a257937) the partition's tree and hold settings changed on main
-(probe cts-4); no `make signoff` has run on them, so the table is release 1.1's. Power and
-IR figures rest on the typical-only SRAM views and the specification's SRAM powers, so they are estimates.
+Figures come from signoff-11 (`runs/signoff-11.rst`): `make signoff RUN=signoff-11` of commit bc53625, which
+carries the mends at the ports of `runs/ports-1.rst`, in a fresh clone with an empty build folder, in one
+invocation, which built both levels to GDS, signed both off and ran the project's checks. Power and IR figures
+rest on the typical-only SRAM views and the specification's SRAM powers, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +12.6 ps; top +31.9 ps; flat +12.6 ps | signoff-10 |
-| Hold | no negative slack at SS and FF | partition +29.8 ps at SS, +9.3 ps at FF; top +39.2 ps at SS, +13.1 ps at FF; flat +31.1 ps at SS, +9.0 ps at FF | signoff-10 |
-| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +530.4 ps at SS (its worst endpoint is the synchronizer of `core_busy` under its 1.176 ns max delay), hold +47.7 ps at SS and +16.3 ps at FF | signoff-10 |
-| Shift mode | no negative slack | setup at SS: partition +5.17 ns, top +0.53 ns, flat +0.74 ns; hold at FF: partition +9.3 ps, top +13.1 ps, flat +12.7 ps | signoff-10 |
-| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-10 bench, workload |
-| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,444 partition cells in synthesis, 98,915 after routing; 104,105 cells in both levels | signoff-10, list-size |
-| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-10 |
-| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-10 |
-| Starting utilization | 52% flat | 52.1% flat, 68.9% in the partition; 54.7% flat after routing | signoff-10 |
-| SLVT share | at most 35% of cells | 23.5% of 104,105 cells in both levels | signoff-10 |
-| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.12%, VSS 2.25%, VDD_AON 1.84%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-10 |
-| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-10 |
-| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes (884 always-on flop bits, 77 clamped bits). Routed netlists: passes; every output port and always-on flop known after reset, `scan_out` held at 0 in functional mode, every partition output known when the clamps open, next codeword equal to the model | signoff-10 |
-| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, each ending on a flop that `core_rst` clears, chains 14 and 15 of 493 and 346 flops | signoff-10 |
-| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 26.7 ps at SS and 21.9 ps at FF (met); partition register spread 40.8 ps at SS (missed), 32.3 ps at FF (met); partition insertion 282 to 323 ps at SS, mean 297 ps (latest missed) | signoff-10 |
-| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 86.7% and 90.0% | signoff-10 |
-| Coverage | 90% lines and branches | partition 99.5% lines, 98.3% branches; top 98.8% lines, 97.4% branches | signoff-10 |
+| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +19.6 ps; top +20.4 ps; flat +19.6 ps | signoff-11 |
+| Hold | no negative slack at SS and FF | partition +35.1 ps at SS, +12.6 ps at FF; top +35.3 ps at SS, +12.5 ps at FF; flat +35.1 ps at SS, +12.5 ps at FF | signoff-11 |
+| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +410.2 ps at SS (`u_ahb.state[0]`), hold +35.3 ps at SS and +12.5 ps at FF | signoff-11 |
+| Shift mode | no negative slack | setup at SS: partition +5.15 ns, top +0.59 ns, flat +0.75 ns; hold at FF: partition +12.6 ps, top +12.5 ps, flat +12.6 ps | signoff-11 |
+| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-11 bench, workload |
+| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,587 partition cells in synthesis, 99,201 after routing; 104,374 cells in both levels | signoff-11, list-size |
+| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-11 |
+| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-11 |
+| Starting utilization | 52% flat | 52.2% flat, 68.9% in the partition; 54.7% flat after routing | signoff-11 |
+| SLVT share | at most 35% of cells | 23.0% of 104,374 cells in both levels | signoff-11 |
+| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.11%, VSS 2.25%, VDD_AON 1.84%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-11 |
+| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-11 |
+| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes. Routed netlists: passes; every output port and always-on flop known after reset, `scan_out` held at 0 in functional mode, every partition output known when the clamps open, next codeword equal to the model | signoff-11 |
+| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, each ending on a flop that `core_rst` clears, chains 14 and 15 of 494 and 346 flops | signoff-11 |
+| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 26.6 ps at SS and 16.2 ps at FF (met); partition register spread 49.0 ps at SS (missed), 36.1 ps at FF (met); partition insertion 270 to 319 ps at SS, mean 301 ps (latest missed) | signoff-11 |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 86.7% and 90.0% | signoff-11 |
+| Coverage | 90% lines and branches | partition 99.3% lines, 98.2% branches; top 98.6% lines, 97.3% branches | signoff-11 |
 
 ## Status
 
-**SIGNOFF PASS at both levels from one `make signoff` of commit 61471c3 in a fresh clone with an empty build
-folder (signoff-10, `runs/signoff-10.rst`), and under the release bars on the same databases (release-2,
-`runs/release-2.rst`).** The single invocation built the partition and the top to GDS, ECO stage included, and
-ended SIGNOFF PASS at `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed); 14 of the 15 steps of
-`flow/signoff.sh` pass, the four-state run on the routed netlists among them. The one that fails is flat
-timing, on the partition's clock targets, the item listed in `signoff/pending`. Under `--release` the two
-levels passed 27 and 29 checks. The current release is 1.1, commit a257937 (tag `v1.1`), the hand-off of that layout.
+**SIGNOFF PASS at both levels from one `make signoff` of commit bc53625 in a fresh clone with an empty build
+folder (signoff-11, `runs/signoff-11.rst`).** The single invocation built the partition and the top to GDS, ECO
+stage included, from the RTL with the five mends at the ports (`runs/ports-1.rst`), and ended SIGNOFF PASS at
+`pdec_core` (26 checks passed) and at `dory_pdec` (28 passed); 14 of the 15 steps of `flow/signoff.sh` pass,
+the four-state run on the routed netlists and the hand-off's read-backs among them. The one that fails is flat timing,
+on the partition's clock targets, the item listed in `signoff/pending`. `signoff run --release` has not been run
+on signoff-11's databases. The current release is 1.1, commit a257937 (tag `v1.1`), the hand-off of
+signoff-10's layout, whose RTL has the five faults of `runs/ports-1.rst`.
 
-Work toward release 1.2 has changed the partition's settings on main, and no `make signoff` has run on them
-(`runs/cts-4.rst`). The partition's tree is now built of SLVT BUFx12, hold is repaired with a margin of 9.3 ps
-(the 99th percentile of the hold that signoff-10's endpoints lost at FF between the tree stage and sign-off),
-and the scan chains are reordered by clock leaf after the tree. On signoff-10's placement that gave 1,027 hold
-buffers at the tree stage instead of 6,886 and registers at 252.3 to 277.5 ps at SS (25.2 ps of spread), and
-the base layout routed to 0 violations with setup +33.8 ps and hold +6.1 ps in the flow's extraction. The ECO's
-second round was still routing that probe when these figures were written, so nothing after routing has been
-judged by sign-off.
+The layout was built with release 1.1's tree and hold settings (BUFx12 tree of the common cell list, hold margin
+20 ps, chains as stitched). The settings of probe cts-4 (`runs/cts-4.rst`: an SLVT tree, a hold margin of 9.3 ps
+and scan chains reordered by clock leaf) were never carried through the routed ECO, and the clock-tree job they
+belonged to has ended; `flow/scripts/scan_reorder.tcl` stays in the flow, unused while `SCAN_REORDER` is unset.
 
 What stays open:
 
-- The partition's clock tree misses two of its targets in flat timing at SS: its registers spread over 40.8 ps
-  against 40 (32.3 ps at FF, met), and its latest insertion is 323.2 ps against 300 (mean 297.1 ps). The cause
-  is the partition's routed tree (the clock gates' branches and late leaves after routing); three attempts are
-  in cts-3 and none was made since. The item is listed in `signoff/pending`, and flat timing
-  (`tests/flow/flat_timing.sh`) fails on it. The boundary skew target (50 ps) is met: 26.7 ps at SS, 21.9 ps at FF.
-- The partition's hold at FF is the thinnest margin: +9.3 ps at sign-off and +9.0 ps flat, against +14.6 and
-  +11.1 in signoff-8. Sign-off's path: one inverter from `u_decoder/cw_rows[3]` to
-  `u_result/g_handoff[1].row_count[3]`, whose clock comes through the clock gate `u_result/g_handoff[1].u_gate`
-  and arrives 26.2 ps after the launching register's (202.1 against 175.9 ps at FF), the gated-branch imbalance
-  of R11. About 19 ps of it is the 5 percent derate on two clock paths that share nothing below the clock port
-  (the free registers on the `clk_regs` tree, the gates on the `clk` tree), and most of the other 10.8 ps, which
-  came after the tree stage, is the ECO's clock split on `clknet_1_1_0_clk` (`runs/cts-4.rst`).
+- The partition's clock tree misses two of its targets in flat timing at SS: its registers spread over 49.0 ps
+  against 40 (36.1 ps at FF, met), and its latest insertion is 319.4 ps against 300 (mean 300.7 ps). signoff-10's
+  spread was 40.8 ps. The cause is the partition's routed tree: the tree stage left 23.5 ps of spread among the
+  registers at SS and the routed, extracted partition shows 49.4 ps, with the 37 clock gates at 127.0 to 221.4 ps.
+  Three attempts are in cts-3, and cts-4's settings were not carried through. The item is listed in
+  `signoff/pending`, and flat timing (`tests/flow/flat_timing.sh`) fails on it. The boundary skew target (50 ps)
+  is met: 26.6 ps at SS, 16.2 ps at FF.
+- Hold at FF is the thinnest margin: +12.6 ps in the partition, +12.5 ps at the top and flat. signoff-10's worst
+  partition path, through the clock gate `u_result/g_handoff[1].u_gate`, was traced in cts-4 (about 19 ps of the
+  late capture is derate on two clock paths that share nothing below the clock port); signoff-11's worst paths
+  were not traced.
+- The routed partition holds 7,257 hold buffers, 5,889 of them on scan inputs only, because the hold margin of
+  20 ps exceeds the slack of a bare scan hop.
 - The ECO's second round (sizing failing on the ECO's routed database starts one more round of repair and
-  routing against that database's own extraction) first ran in probe cts-4, whose sizing stopped on one buffer.
-  It stopped on a name that the first round had taken, was mended, and was routing again when these figures
-  were written; its outcome is not yet recorded.
-- Every stage now runs again when its inputs' content changes (commit 1bb27b7), which was tried against a mock
-  of ORFS only; signoff-10 ran with the rule by dates, from an empty build folder.
+  routing against that database's own extraction) was not needed in signoff-10 or signoff-11. It ran only in
+  probe cts-4, on a name clash mended in commit 9b736fc, and the probe's outcome is not recorded.
+- Every stage runs again when its inputs' content changes (commit 1bb27b7). signoff-11 ran with the rule from an
+  empty build folder; a rerun after a change was tried against a mock of ORFS only.
+- The queue's mend for a DESC write completed just before `hresetn` falls rests on synchronizer timing at the
+  rated clocks and on `hresetn` being held low for at least two `clk` cycles, which no simulation can show
+  (`runs/ports-1.rst`).
 - The gate-level four-state run logs 89 always-on flops unknown in the first 31 ns, during the reset
   handshake: the descriptor queue's read pointers and their synchronizer, which `status_clear` clears at the
   handshake's end. The same line comes from the synthesized netlists; the run's checks start after it
@@ -84,11 +82,9 @@ What stays open:
 - Sign-off's mutant draw at the top has one survivor in the scan-output gate that no RTL test can reach,
   since the partition's RTL ties its scan outputs to 0 (`runs/mutants.rst`).
 - Sign-off's DRC judges a draw of 46 of the partition's 228 windows.
-- The ECO stage's detailed routing starts with a pass over the whole partition (41 min 52 s in signoff-10).
-  signoff-10's routed partition holds 7,133 hold buffers, 6,436 of them on scan inputs (its tree report
-  counted 6,579, missing those inside modules), because the hold margin of 20 ps exceeded the scan hop.
+- The ECO stage's detailed routing starts with a pass over the whole partition (1 h 5 min in signoff-11).
 
-The way here, run by run, is in `runs/` (signoff-1 to signoff-10, with the route, clock-tree and ECO records
+The way here, run by run, is in `runs/` (signoff-1 to signoff-11, with the route, clock-tree and ECO records
 between them).
 
 **RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
