@@ -2,6 +2,109 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 hands over the layout of commit bc53625, which signoff-11 built from an empty build folder and
+signed off at both levels, and which ``signoff run --release`` passed at both levels (release-3). It mends
+five faults at the ports of release 1.1 (ports-1). The outline, the pin positions, the power grid, the bumps
+and the floorplan are those of release 1.1, and so are the tree and hold settings.
+
+Changes at the ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Behaviour
+     - Commit
+     - Change and reason
+   * - ``pwr_good`` loss
+     - 1bb59ed
+     - A stream whose first beat is taken at edge 1 is counted as started, so its descriptor is removed. In
+       1.1 the descriptor stayed queued and every later stream was decoded with the descriptor before its
+       own until the next ``rst_n``.
+   * - ``hresetn``
+     - 1bb59ed, bc53625
+     - A DESC write whose data phase meets ``hresetn`` low is not queued. In 1.1 a one-cycle ``hresetn``
+       could leave that write queued on the ``clk`` side only, with the same effect as above. ``hresetn``
+       must be held low for at least two ``clk`` cycles.
+   * - DESC
+     - 1bb59ed
+     - A DESC write pipelined behind the eighth gets ERROR. In 1.1 it got OKAY and STATUS read 9 entries.
+   * - STATUS
+     - 1bb59ed
+     - entries and full read 0 while STATUS.clk_in_reset is 1. In 1.1 they could read 13 and 1.
+   * - ``core_busy``, ``pwr_ack``
+     - 1bb59ed
+     - A failed UCI no longer waits for a table load, so ``core_busy`` falls once its failed beat has left
+       and a power-down goes on. In 1.1 both waited for the next completed load while table_valid was 0.
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - bc53625
+     - Chain 14 holds 494 flops instead of 493, so it delivers its input as shifted in, no longer inverted.
+
+No port was added, removed or renamed, and no budget changed.
+
+Changes in the netlists and the layout
+--------------------------------------
+
+The top gained the flop that holds the queue's copy of ``hresetn`` one more cycle, and 4,722 cells after
+synthesis against 4,677. The partition's mask generator leaves its wait for the table on a failed UCI:
+95,587 cells after synthesis against 95,444. Both levels were placed and routed again. Sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.1 (signoff-10)
+     - 1.2 (signoff-11)
+     - Target
+   * - partition setup at SS
+     - +12.6 ps
+     - +19.6 ps
+     - 0
+   * - partition hold at FF
+     - +9.3 ps
+     - +12.6 ps
+     - 0
+   * - top setup at SS
+     - +31.9 ps
+     - +20.4 ps
+     - 0
+   * - top hold at FF
+     - +13.1 ps
+     - +12.5 ps
+     - 0
+   * - partition cells after routing
+     - 98,915
+     - 99,201
+     -
+   * - partition power at the workload
+     - 58.0 mW
+     - 57.9 mW
+     -
+   * - macro power at the workload
+     - 62.9 mW
+     - 62.8 mW
+     -
+   * - partition register spread at SS (flat)
+     - 40.8 ps
+     - 49.0 ps
+     - 40 ps
+   * - partition latest insertion at SS (flat)
+     - 323.2 ps
+     - 319.4 ps
+     - 300 ps
+   * - boundary skew at SS (flat)
+     - 26.7 ps
+     - 26.6 ps
+     - 50 ps
+
+The hand-off holds the same files as in 1.1, made by ``make handoff`` from signoff-11, and its SDC files carry
+signoff-11's reference arrivals (``clk`` at SS 408.3 and 358.9 ps, ``hclk`` 173.2 and 146.1 ps).
+
 Release 1.1
 ===========
 

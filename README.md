@@ -43,9 +43,9 @@ folder (signoff-11, `runs/signoff-11.rst`).** The single invocation built the pa
 stage included, from the RTL with the five mends at the ports (`runs/ports-1.rst`), and ended SIGNOFF PASS at
 `pdec_core` (26 checks passed) and at `dory_pdec` (28 passed); 14 of the 15 steps of `flow/signoff.sh` pass,
 the four-state run on the routed netlists and the hand-off's read-backs among them. The one that fails is flat timing,
-on the partition's clock targets, the item listed in `signoff/pending`. `signoff run --release` has not been run
-on signoff-11's databases. The current release is 1.1, commit a257937 (tag `v1.1`), the hand-off of
-signoff-10's layout, whose RTL has the five faults of `runs/ports-1.rst`.
+on the partition's clock targets, the item listed in `signoff/pending`. Under `--release` on the same databases
+(release-3, `runs/release-3.rst`) the two levels passed 27 and 29 checks. The current release is 1.2,
+the hand-off of that layout.
 
 The layout was built with release 1.1's tree and hold settings (BUFx12 tree of the common cell list, hold margin
 20 ps, chains as stitched). The settings of probe cts-4 (`runs/cts-4.rst`: an SLVT tree, a hold margin of 9.3 ps
@@ -107,6 +107,11 @@ descriptor before its own, a ninth back-to-back DESC write got OKAY, STATUS read
 a failed UCI kept `core_busy` at 1 until the next table load. Each test failed before the mend and passes after
 it, and the layout was built again from the mended RTL. Nothing else in the RTL changed. A later change needs a
 reason from a report, a review or a failing test.
+
+**Release 1.2** is the commit that adds `runs/release-3.rst`: signoff-11's layout, which `signoff run --release`
+passed at both levels, and its hand-off (`make handoff RUN=signoff-11`, 36 files). `doc/release.rst` lists the
+five mends at the ports and what they change for the SoC: `hresetn` must be held low for at least two `clk`
+cycles, and scan chain 14 now holds 494 flops and delivers its input as shifted in.
 
 **Release 1.1** is commit a257937 (tag `v1.1`), which adds `runs/release-2.rst`. Its hand-off (`make handoff
 RUN=signoff-10`, 36 files) carries signoff-10's layout, netlists and parasitics, SDC files that OpenSTA reads
