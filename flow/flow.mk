@@ -105,9 +105,13 @@ ECO_WIRE_SLEW = 288
 ECO_ROUTE_INPUTS = $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_need.tcl \
                    $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/clock_util.tcl $(SCRIPTS)/eco_size_util.tcl \
                    $(SCRIPTS)/route_check.tcl $(CORE_SETTINGS)
+# the spread of the partition's register clock arrivals that the sizing stage's clock balance seeks, at SS with
+# the late derate (ps): the flat check's target is 40 ps, and signoff-11's flat check read 49.0 ps where this
+# extraction read 49.4 ps, so 6 ps are left for the other extraction and the top's clock
+ECO_CLOCK_WINDOW = 34
 ECO_SIZE_INPUTS = $(FLOW_DIR)/scripts/eco_size_extract.tcl $(FLOW_DIR)/scripts/eco_size.tcl \
                   $(FLOW_DIR)/scripts/eco_size_check.tcl $(FLOW_DIR)/scripts/eco_size_util.tcl \
-                  $(FLOW_DIR)/scripts/route_check.tcl
+                  $(FLOW_DIR)/scripts/route_check.tcl $(FLOW_DIR)/scripts/eco_clock_vt.tcl
 fill-pdec_core: route-pdec_core
 	$(call stamped,$(CORE_RESULTS)/6_1_fill,$(ORFS_CORE) clean_finish,$(CORE_SETTINGS),$(ORFS_CORE) $(CORE_RESULTS)/6_1_fill.odb $(CORE_RESULTS)/6_1_fill.sdc)
 
@@ -134,7 +138,7 @@ ECO_SIZE = \
 	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size_extract.tcl \
 	  RUN_LOG_NAME_STEM=eco_size_extract && \
 	$(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size.tcl RUN_LOG_NAME_STEM=eco_size \
-	  ECO_SIZE_MARGIN=3 ECO_SIZE_SLACK=10
+	  ECO_SIZE_MARGIN=3 ECO_SIZE_SLACK=10 ECO_CLOCK_WINDOW=$(ECO_CLOCK_WINDOW) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 
 # The base layout goes to the sizing stage as it is when eco_need.tcl finds nothing that needs new wires. When
 # sizing then fails on it, the routed ECO runs after all, and sizing follows on its database. When sizing fails
@@ -163,7 +167,7 @@ eco-pdec_core: fill-pdec_core
 	  fi && \
 	  echo $$route_stamp > $(CORE_FINAL)/eco_route.stamp; \
 	fi
-	stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
+	stamp=$$({ cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS); echo "$(ECO_CLOCK_WINDOW) $(ECO_CLOCK_SLEW)"; } | sha256sum | cut -c1-64) && \
 	if [ ! -f $(CORE_FINAL)/6_final.gds ] || [ "$$(cat $(CORE_FINAL)/eco_size.stamp 2>/dev/null)" != "$$stamp" ]; then \
 	  rm -f $(CORE_FINAL)/eco_size.stamp $(CORE_FINAL)/6_final.gds && \
 	  sized=1; { $(ECO_SIZE); } || sized=0; \
@@ -183,7 +187,7 @@ eco-pdec_core: fill-pdec_core
 	    { $(ECO_ROUND_2); } && touch $(CORE_FINAL)/eco_round2 || exit 1; \
 	    { $(ECO_SIZE); } || exit 1; \
 	  fi; \
-	  stamp=$$(cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS) | sha256sum | cut -c1-64) && \
+	  stamp=$$({ cat $(CORE_FINAL)/6_1_routed.odb $(CORE_FINAL)/6_1_routed.sdc $(ECO_SIZE_INPUTS); echo "$(ECO_CLOCK_WINDOW) $(ECO_CLOCK_SLEW)"; } | sha256sum | cut -c1-64) && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_size_check.tcl \
 	    RUN_LOG_NAME_STEM=eco_size_check && \
 	  $(ORFS_CORE) FLOW_VARIANT=eco do-6_report && \

@@ -11,6 +11,7 @@
 # setup and hold slack do not fall under the lower of their value before and ECO_SIZE_SLACK. A driver without
 # such a candidate stops the stage; so does any limit still missed after a fresh extraction of the database
 # that it wrote (eco_size_check.tcl). The parasitics come from eco_size_extract.tcl, in a session of its own.
+# The clock tree's balance follows (eco_clock_vt.tcl), with the slack after the sizing as its floor.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_routed.odb 6_1_routed.sdc
 source $::env(PROJECT_DIR)/flow/scripts/eco_size_util.tcl
@@ -167,6 +168,11 @@ foreach change $changes {
   puts "eco size: changed [join $change { }]"
 }
 puts "eco size: [llength $changes] cells changed"
+
+# the tree's balance, by threshold voltage, against the slack that the sizing left
+source $::env(PROJECT_DIR)/flow/scripts/eco_clock_vt.tcl
+lassign [cvt_slack] setup_sized hold_sized
+cvt_balance $::env(ECO_CLOCK_WINDOW) $setup_sized $hold_sized $::env(ECO_CLOCK_SLEW)
 
 if {[dict size $drivers] > 0} {
   filler_placement $::env(FILL_CELLS)
