@@ -350,7 +350,8 @@ Clocks and port budgets
      - on both clock pins in shift mode
 
 Setup uncertainty is 35 ps and hold uncertainty 8 ps. Every crossing between ``clk`` and ``hclk`` is
-synchronized inside the macro, so the SoC needs no phase relation between the two clocks.
+synchronized inside the macro, so the SoC needs no phase relation between the two clocks, but ``clk`` must
+run at least as fast as ``hclk``.
 
 A budget is the delay outside the macro that the macro allows, counted from the mean arrival of the port's
 clock at the macro's own registers. An input budget is the latest arrival of the input after that edge, an

@@ -8,8 +8,8 @@ exactly one result message, in descriptor order. The reliability sequence of TS 
 5.3.1.2-1, is loaded over AHB-Lite into an always-on table before the first descriptor is decoded.
 
 The block has two clocks. ``clk`` runs the port stages, the table, the power controller and the
-decoder. ``hclk`` runs the AHB-Lite slave. The two are asynchronous, and every crossing is described
-below in terms of what software and the stream ports observe.
+decoder. ``hclk`` runs the AHB-Lite slave. The two are asynchronous. ``clk`` must run at least as fast as
+``hclk``. Every crossing is described below in terms of what software and the stream ports observe.
 
 Ports
 -----
