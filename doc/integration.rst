@@ -8,11 +8,12 @@ its north edge (host port, descriptor queue, reliability table, port stages, pow
 VDD_AON). Both rails are 0.7 V and share VSS. All 223 signal pins are on the north edge, and the supplies are
 reached through the macro's own bumps on its M9 straps.
 
-Figures in this manual come from signoff-11, the run of release 1.2: one ``make signoff`` of commit bc53625
-from an empty build folder, SIGNOFF PASS at both levels, and under the release bars in release-3. A figure of
+Figures in this manual come from signoff-12, the run of release 1.3: one ``make signoff`` of commit 72ac94d on
+signoff-11's partition (commit bc53625, built from an empty build folder) up to its routed database, SIGNOFF PASS
+at both levels, and under the release bars in release-4. A figure of
 another run names it. Pin positions, straps and bumps were read from the floorplan databases of signoff-6,
-whose floorplan, pin and grid scripts are those of 1.2. The scan chains' lengths were confirmed by the scan
-shift on signoff-11's netlists. Figures of the earlier 214.65 x 143.1 um layout are named by its run,
+whose floorplan, pin and grid scripts are those of 1.3. The scan chains' lengths were confirmed by the scan
+shift on signoff-12's netlists. Figures of the earlier 214.65 x 143.1 um layout are named by its run,
 signoff-3. Changes since release 1.0 are listed in the release notes.
 
 
@@ -215,7 +216,7 @@ pads to the cells of both levels, 2.1% for the top and 0.3% for the partition. R
 (package, bump and the SoC's redistribution) is not included, and the drop was judged with these pads as the
 only feed. Sign-off's power at its workload is 57.9 mW for the partition and 62.8 mW for the whole macro
 (the SRAMs' figures are the specification's, so these are estimates). The drops summed over both levels at
-1.25 times peak are 2.11% (VDD_DEC, 14.80 mV), 2.25% (VSS, 15.73 mV) and 1.84% (VDD_AON, 12.90 mV), against
+1.25 times peak are 2.11% (VDD_DEC, 14.80 mV), 2.25% (VSS, 15.73 mV) and 1.85% (VDD_AON, 12.92 mV), against
 3%. The maps of each rail and the worst nodes are in the hand-off.
 
 
@@ -401,15 +402,15 @@ In shift mode every port has a 4,000 ps budget against the 10 ns clock of its do
 ``scan_en`` are held at 1. ``scan_mode`` must be 0 in functional operation.
 
 The timing models include the clock insertion inside the macro. From the macro's clock pins at SS (flat
-timing): the strip's ``clk`` registers at 375.4 to 393.9 ps (mean 383.6 ps), the partition's registers at
-351.2 to 400.2 ps (mean 381.4 ps), and the ``hclk`` registers at 152.8 to 163.9 ps (mean 159.6 ps); at FF
-221.1 to 235.1, 207.4 to 243.5 and 86.5 to 94.9 ps. The strip's port stages and the partition's boundary
-registers stand at most 26.6 ps apart at SS and 16.2 ps at FF.
+timing): the strip's ``clk`` registers at 368.4 to 394.2 ps (mean 381.4 ps), the partition's registers at
+366.3 to 392.2 ps (mean 380.4 ps), and the ``hclk`` registers at 154.3 to 166.9 ps (mean 161.1 ps); at FF
+215.7 to 236.7, 214.0 to 240.2 and 87.9 to 95.9 ps. The strip's port stages and the partition's boundary
+registers stand at most 16.4 ps apart at SS and 13.0 ps at FF.
 
 The project's SDC counts each budget from the register nearest the mean arrival of the strip's registers, by
 a helper of the sign-off tool. The hand-off's SDC files give the same delays as numbers from the edge at the
 clock port: each adds that register's arrival at its corner, the late one to a maximum and the early one to
-a minimum delay (``clk`` at SS: 408.3 and 358.9 ps; ``hclk`` at SS: 173.2 and 146.1 ps). Where the SoC's
+a minimum delay (``clk`` at SS: 405.8 and 357.0 ps; ``hclk`` at SS: 174.7 and 147.5 ps). Where the SoC's
 registers see the clock later than the macro's clock port by L, L must be added to every input delay and
 subtracted from every output delay of that clock.
 
@@ -420,7 +421,7 @@ Scan
 The macro has 16 chains, each of one clock and one rail. Every scan flop is the kit's SDFH, whose only output
 is inverting, so a chain of n flops delivers its input inverted when n is odd. Clamps and buffers on the path
 do not invert. The partition's flops are split over chains 0 to 13 by count. The counts below were confirmed by
-the scan shift through all 16 chains on signoff-11's sign-off netlists.
+the scan shift through all 16 chains on signoff-12's sign-off netlists.
 
 .. list-table::
    :header-rows: 1
@@ -513,15 +514,15 @@ the macro, which the timing models include, so that the port budgets above hold 
 Open items and checks not run
 =============================
 
-Both levels end SIGNOFF PASS in signoff-11 (commit bc53625, one ``make signoff`` from an empty build folder)
-and under the release bars on the same databases (release-3). The items below are open or outside every check
+Both levels end SIGNOFF PASS in signoff-12 (commit 72ac94d, on signoff-11's partition of commit bc53625 up to
+its routed database) and under the release bars on the same databases (release-4). The items below are open or outside every check
 that was run.
 
-- Flat timing meets setup and hold in both modes, and the strip's port stages stand within 26.6 ps of the
-  partition's boundary registers at SS and 16.2 ps at FF (target 50). The partition's own clock targets are
-  missed at SS: its registers spread over 49.0 ps against 40 (36.1 ps at FF), and their insertion runs from
-  270.4 to 319.4 ps against 300 (mean 300.7 ps). The item is listed as pending.
-- The thinnest margin is hold at FF: +12.6 ps at the partition's sign-off, +12.5 ps at the top's and flat.
+- Flat timing meets setup and hold in both modes, the strip's port stages stand within 16.4 ps of the
+  partition's boundary registers at SS and 13.0 ps at FF (target 50), and the partition's registers spread over
+  26.0 ps at SS and 26.3 ps at FF (target 40). The partition's insertion target is missed at SS: its registers
+  arrive 287.5 to 313.5 ps after its clock pin against 300 (mean 301.7 ps). The item is listed as pending.
+- The thinnest margin is hold at FF: +15.1 ps at the partition's sign-off, +12.4 ps at the top's and flat.
 - The partition holds 7,257 hold buffers, 5,889 of them on scan inputs only, which toggle with the data in
   functional mode and count in its power.
 - Sign-off's DRC judged a draw of 46 of the partition's 228 windows and 66 of the top's 330.

@@ -425,7 +425,12 @@ Flow
        The sizing stage then extracts the routed database in a session of its own, changes the cell of each
        driver of a net over its slew or capacitance limit without new wires (the same footprint in another
        threshold voltage, or a larger cell whose pins keep every via landing, in the free span of its row),
-       checks setup and hold, and fails on any pin over a limit after a fresh extraction (eco-size-1). When it
+       checks setup and hold, and then balances the routed clock tree without new wires
+       (``eco_clock_vt.tcl``): buffers and clock gates above registers that lie outside a window of 34 ps at
+       SS take another threshold voltage, one step slower above early registers and one step faster above late
+       ones, each kept only if the spread shrinks, no register moves past the latest or ahead of the earliest,
+       the worst setup and hold slack do not fall and the cell's worst slew stays within 60 ps. It fails on any
+       pin over a limit after a fresh extraction (eco-size-1). When it
        fails on the unrepaired base layout, the ECO with its routing runs after all and sizing follows on its
        database. When it fails on the routed ECO's database, one more round of the ECO repairs that database
        against its own extraction and routes again, and sizing follows once more. The ECO and its routing run

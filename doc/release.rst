@@ -2,6 +2,79 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 hands over the layout that signoff-12 built with commit 72ac94d, which ``signoff run --release``
+passed at both levels (release-4). The RTL, the netlists up to the partition's routed database, the outline,
+the pins, the power grid, the bumps and the scan chains are those of release 1.2.
+
+Changes at the ports
+--------------------
+
+No port was added, removed or renamed, no budget changed and no port behaves otherwise. The interface
+specification and the integration manual now state that ``clk`` must run at least as fast as ``hclk``: with
+``clk`` slower than half of ``hclk``, a DESC write completed in the first ``hclk`` cycles after ``hresetn`` rises
+can be lost. This holds for release 1.2 as well; at the rated 850 and 400 MHz the margin is more than one
+``hclk`` period.
+
+Changes in the layout
+---------------------
+
+The partition's sizing stage balances its routed clock tree by threshold voltage, without new wires: two
+BUFx12 above the early gated branches became RVT and three above late free leaves SLVT. The top was placed and
+routed again against the partition's new views. Sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 1.2 (signoff-11)
+     - 1.3 (signoff-12)
+     - Target
+   * - partition setup at SS
+     - +19.6 ps
+     - +19.6 ps
+     - 0
+   * - partition hold at FF
+     - +12.6 ps
+     - +15.1 ps
+     - 0
+   * - top setup at SS
+     - +20.4 ps
+     - +24.9 ps
+     - 0
+   * - top hold at FF
+     - +12.5 ps
+     - +12.4 ps
+     - 0
+   * - partition register spread at SS (flat)
+     - 49.0 ps
+     - 26.0 ps
+     - 40 ps
+   * - partition register spread at FF (flat)
+     - 36.1 ps
+     - 26.3 ps
+     - 40 ps
+   * - partition latest insertion at SS (flat)
+     - 319.4 ps
+     - 313.5 ps
+     - 300 ps
+   * - boundary skew at SS (flat)
+     - 26.6 ps
+     - 16.4 ps
+     - 50 ps
+   * - macro power at the workload
+     - 62.8 mW
+     - 62.8 mW
+     -
+
+The hand-off holds the same files as in 1.2, made by ``make handoff`` from signoff-12. The timing models carry
+the new clock arrivals inside the macro (partition registers 366.3 to 392.2 ps at SS from the clock pin, against
+351.2 to 400.2 ps), and the SDC files signoff-12's reference arrivals (``clk`` at SS 405.8 and 357.0 ps,
+``hclk`` 174.7 and 147.5 ps).
+
 Release 1.2
 ===========
 

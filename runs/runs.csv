@@ -46,3 +46,5 @@ signoff-10 dory_pdec,signoff,31.9,0.0,13.1,,0,737
 cts-4 pdec_core,route,33.8,,6.1,0,0,
 signoff-11 pdec_core,signoff,19.6,0.0,12.6,,0,12643
 signoff-11 dory_pdec,signoff,20.4,0.0,12.5,,0,733
+signoff-12 pdec_core,signoff,19.6,0.0,15.1,,0,12643
+signoff-12 dory_pdec,signoff,24.9,0.0,12.4,,0,732

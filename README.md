@@ -7,74 +7,82 @@ list decoder. The decoder and its SRAMs form the partition `pdec_core` on the sw
 AHB-Lite slave, the descriptor queue, the reliability table and the port stages stay on VDD_AON in a strip
 along the north edge of the top `dory_pdec`. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts.
 
-![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-11, make layout-map)](runs/layout.png)
+![dory_pdec: the always-on strip with its port stages along the north edge and the table at its east end, the partition pdec_core with its eight SRAMs below, cell density per 2 um bin (signoff-12, make layout-map)](runs/layout.png)
 
 ## Targets and results
 
-Figures come from signoff-11 (`runs/signoff-11.rst`): `make signoff RUN=signoff-11` of commit bc53625, which
-carries the mends at the ports of `runs/ports-1.rst`, in a fresh clone with an empty build folder, in one
-invocation, which built both levels to GDS, signed both off and ran the project's checks. Power and IR figures
+Figures come from signoff-12 (`runs/signoff-12.rst`): `make signoff RUN=signoff-12` of commit 72ac94d in one
+invocation, in signoff-11's clone and build folder. The content stamps kept signoff-11's partition up to its
+routed ECO database (commit bc53625, the mends at the ports of `runs/ports-1.rst`, built from an empty build
+folder); the partition's sizing stage with its clock balance, the whole top, both sign-off runs and the
+project's checks ran again. Power and IR figures
 rest on the typical-only SRAM views and the specification's SRAM powers, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +19.6 ps; top +20.4 ps; flat +19.6 ps | signoff-11 |
-| Hold | no negative slack at SS and FF | partition +35.1 ps at SS, +12.6 ps at FF; top +35.3 ps at SS, +12.5 ps at FF; flat +35.1 ps at SS, +12.5 ps at FF | signoff-11 |
-| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +410.2 ps at SS (`u_ahb.state[0]`), hold +35.3 ps at SS and +12.5 ps at FF | signoff-11 |
-| Shift mode | no negative slack | setup at SS: partition +5.15 ns, top +0.59 ns, flat +0.75 ns; hold at FF: partition +12.6 ps, top +12.5 ps, flat +12.6 ps | signoff-11 |
-| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-11 bench, workload |
-| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,587 partition cells in synthesis, 99,201 after routing; 104,374 cells in both levels | signoff-11, list-size |
-| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-11 |
-| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-11 |
-| Starting utilization | 52% flat | 52.2% flat, 68.9% in the partition; 54.7% flat after routing | signoff-11 |
-| SLVT share | at most 35% of cells | 23.0% of 104,374 cells in both levels | signoff-11 |
-| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.11%, VSS 2.25%, VDD_AON 1.84%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-11 |
-| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-11 |
-| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes. Routed netlists: passes; every output port and always-on flop known after reset, `scan_out` held at 0 in functional mode, every partition output known when the clamps open, next codeword equal to the model | signoff-11 |
-| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, each ending on a flop that `core_rst` clears, chains 14 and 15 of 494 and 346 flops | signoff-11 |
-| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 26.6 ps at SS and 16.2 ps at FF (met); partition register spread 49.0 ps at SS (missed), 36.1 ps at FF (met); partition insertion 270 to 319 ps at SS, mean 301 ps (latest missed) | signoff-11 |
-| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 86.7% and 90.0% | signoff-11 |
-| Coverage | 90% lines and branches | partition 99.3% lines, 98.2% branches; top 98.6% lines, 97.3% branches | signoff-11 |
+| Clock `clk` at SS | 850 MHz (1.176 ns), no negative slack with OCV | setup: partition +19.6 ps; top +24.9 ps; flat +19.6 ps | signoff-12 |
+| Hold | no negative slack at SS and FF | partition +40.0 ps at SS, +15.1 ps at FF; top +35.2 ps at SS, +12.4 ps at FF; flat +35.2 ps at SS, +12.4 ps at FF | signoff-12 |
+| Clock `hclk` | 400 MHz (2.5 ns) | endpoints captured by `hclk` in the top's sign-off: setup +361.0 ps at SS (`u_ahb.state[0]`), hold +35.2 ps at SS and +12.4 ps at FF | signoff-12 |
+| Shift mode | no negative slack | setup at SS: partition +5.16 ns, top +0.58 ns, flat +0.66 ns; hold at FF: partition +15.1 ps, top +12.4 ps, flat +15.1 ps | signoff-12 |
+| Throughput | at most 5,600 cycles a codeword, N = 1,024, K = 544 | 5,238 cycles between results (bench), 5,235 decode cycles (model) | signoff-12 bench, workload |
+| Size | about 50,000 cells, list of 4 to 8 | list of 4: 95,587 partition cells in synthesis, 99,201 after routing; 104,388 cells in both levels | signoff-12, list-size |
+| SRAMs | 13 at a list of 8 | 9 at a list of 4: in the partition two channel SRAMs (128x64) and six register files (128x64: four path LLR memories, partial sums, history), and the 256x64 table at the top | list-size, signoff-12 |
+| Outline | at most 30,310 um2, 3:2 | 212.598 x 141.75 um, 30,135.8 um2 | signoff-12 |
+| Starting utilization | 52% flat | 52.2% flat, 68.9% in the partition; 54.7% flat after routing | signoff-12 |
+| SLVT share | at most 35% of cells | 23.0% of 104,388 cells in both levels | signoff-12 |
+| Static IR drop at 1.25 times peak | 3% per rail, summed over both levels (2.1% top, 0.3% partition) | VDD_DEC 2.11%, VSS 2.25%, VDD_AON 1.85%; at peak alone the partition 0.22% and the top 1.58% (sign-off's `ir`) | signoff-12 |
+| Clamp check | every decoder output clamped | 77 of 77 partition outputs through an AND2 clamp to 0, none behind a buffer, enable from the always-on flop `u_power.clamp_en` | signoff-12 |
+| Four-state run | no unknown in always-on logic for 2,000 unknown cycles; next codeword equal to the model | RTL: passes. Routed netlists: passes; every output port and always-on flop known after reset, `scan_out` held at 0 in functional mode, every partition output known when the clamps open, next codeword equal to the model | signoff-12 |
+| Scan | 16 chains, shift through every chain | all 16 chains shift on sign-off's netlists: 14 partition chains of 652 flops, each ending on a flop that `core_rst` clears, chains 14 and 15 of 494 and 346 flops | signoff-12 |
+| Clock tree | 300 ps insertion and 40 ps skew in the partition, 50 ps across the boundary | boundary skew 16.4 ps at SS and 13.0 ps at FF (met); partition register spread 26.0 ps at SS and 26.3 ps at FF (met); partition insertion 288 to 314 ps at SS, mean 302 ps (latest missed) | signoff-12 |
+| Mutants | 85% of 30, 70% of 20 | partition 96.7% and 85.0%; top 86.7% and 90.0% | signoff-12 |
+| Coverage | 90% lines and branches | partition 99.3% lines, 98.2% branches; top 98.6% lines, 97.3% branches | signoff-12 |
 
 ## Status
 
-**SIGNOFF PASS at both levels from one `make signoff` of commit bc53625 in a fresh clone with an empty build
-folder (signoff-11, `runs/signoff-11.rst`).** The single invocation built the partition and the top to GDS, ECO
-stage included, from the RTL with the five mends at the ports (`runs/ports-1.rst`), and ended SIGNOFF PASS at
-`pdec_core` (26 checks passed) and at `dory_pdec` (28 passed); 14 of the 15 steps of `flow/signoff.sh` pass,
-the four-state run on the routed netlists and the hand-off's read-backs among them. The one that fails is flat timing,
-on the partition's clock targets, the item listed in `signoff/pending`. Under `--release` on the same databases
-(release-3, `runs/release-3.rst`) the two levels passed 27 and 29 checks. The current release is 1.2,
-the hand-off of that layout.
+**SIGNOFF PASS at both levels in signoff-12 (`runs/signoff-12.rst`), one `make signoff` of commit 72ac94d.**
+The partition is signoff-11's layout of commit bc53625 (built from an empty build folder, with the five mends at
+the ports of `runs/ports-1.rst`) up to its routed ECO database; the sizing stage then balanced its routed clock
+tree by threshold voltage (five BUFx12 swapped, no wire changed), and the top was built again against the new
+views. Both levels end SIGNOFF PASS, `pdec_core` with 26 checks passed and `dory_pdec` with 28; 14 of the 15
+steps of `flow/signoff.sh` pass, the four-state run on the routed netlists and the hand-off's read-backs among
+them. The one that fails is flat timing, on the partition's latest clock insertion, the item listed in
+`signoff/pending`. Under `--release` on the same databases (release-4, `runs/release-4.rst`) the two levels
+passed 27 and 29 checks. The current release is 1.3, the hand-off of that layout.
 
-The layout was built with release 1.1's tree and hold settings (BUFx12 tree of the common cell list, hold margin
+The partition's tree and hold settings are release 1.1's (BUFx12 tree of the common cell list, hold margin
 20 ps, chains as stitched). The settings of probe cts-4 (`runs/cts-4.rst`: an SLVT tree, a hold margin of 9.3 ps
 and scan chains reordered by clock leaf) were never carried through the routed ECO, and the clock-tree job they
 belonged to has ended; `flow/scripts/scan_reorder.tcl` stays in the flow, unused while `SCAN_REORDER` is unset.
 
 What stays open:
 
-- The partition's clock tree misses two of its targets in flat timing at SS: its registers spread over 49.0 ps
-  against 40 (36.1 ps at FF, met), and its latest insertion is 319.4 ps against 300 (mean 300.7 ps). signoff-10's
-  spread was 40.8 ps. The cause is the partition's routed tree: the tree stage left 23.5 ps of spread among the
-  registers at SS and the routed, extracted partition shows 49.4 ps, with the 37 clock gates at 127.0 to 221.4 ps.
-  Three attempts are in cts-3, and cts-4's settings were not carried through. The item is listed in
-  `signoff/pending`, and flat timing (`tests/flow/flat_timing.sh`) fails on it. The boundary skew target (50 ps)
-  is met: 26.6 ps at SS, 16.2 ps at FF.
-- Hold at FF is the thinnest margin: +12.6 ps in the partition, +12.5 ps at the top and flat. signoff-10's worst
+- The partition's clock tree misses its insertion target in flat timing at SS: its latest register is 313.5 ps
+  behind the partition's clock pin against 300 (287.5 to 313.5 ps, mean 301.7 ps). The latest registers sit
+  behind nine BUFx12 stages, two of them delay buffers that the tree builder put ahead of the free registers'
+  tree to balance it against the gated branches. The item is listed in `signoff/pending`, and flat timing
+  (`tests/flow/flat_timing.sh`) fails on it. The register spread (40 ps) is met, 26.0 ps at SS and 26.3 ps at
+  FF, and so is the boundary skew target (50 ps): 16.4 ps at SS, 13.0 ps at FF.
+- Hold at FF is the thinnest margin: +15.1 ps in the partition, +12.4 ps at the top and flat. signoff-10's worst
   partition path, through the clock gate `u_result/g_handoff[1].u_gate`, was traced in cts-4 (about 19 ps of the
-  late capture is derate on two clock paths that share nothing below the clock port); signoff-11's worst paths
+  late capture is derate on two clock paths that share nothing below the clock port); signoff-12's worst paths
   were not traced.
 - The routed partition holds 7,257 hold buffers, 5,889 of them on scan inputs only, because the hold margin of
   20 ps exceeds the slack of a bare scan hop.
 - The ECO's second round (sizing failing on the ECO's routed database starts one more round of repair and
-  routing against that database's own extraction) was not needed in signoff-10 or signoff-11. It ran only in
+  routing against that database's own extraction) was not needed in signoff-10, signoff-11 or signoff-12. It ran only in
   probe cts-4, on a name clash mended in commit 9b736fc, and the probe's outcome is not recorded.
 - Every stage runs again when its inputs' content changes (commit 1bb27b7). signoff-11 ran with the rule from an
-  empty build folder; a rerun after a change was tried against a mock of ORFS only.
+  empty build folder, and signoff-12 reran after a change to the sizing stage's scripts, keeping every stage
+  ahead of it. No layout with the clock balance has been built from an empty build folder: in one, the routed
+  tree ahead of the balance would differ from signoff-11's, and the balance's result with it.
+- The clock balance changes only threshold voltages. It was judged by the flow's extraction, and sign-off's
+  figures then matched it (register spread 28.2 ps in the flow's report, 26.0 ps in flat timing).
 - The queue's mend for a DESC write completed just before `hresetn` falls rests on synchronizer timing at the
   rated clocks and on `hresetn` being held low for at least two `clk` cycles, which no simulation can show
-  (`runs/ports-1.rst`).
+  (`runs/ports-1.rst`). The first DESC write after `hresetn` is kept only while `clk` runs at least as fast as
+  `hclk`, a limit that the interface specification states; the lost write with `clk` slower than half of `hclk` was not
+  simulated here.
 - The gate-level four-state run logs 89 always-on flops unknown in the first 31 ns, during the reset
   handshake: the descriptor queue's read pointers and their synchronizer, which `status_clear` clears at the
   handshake's end. The same line comes from the synthesized netlists; the run's checks start after it
@@ -84,7 +92,7 @@ What stays open:
 - Sign-off's DRC judges a draw of 46 of the partition's 228 windows.
 - The ECO stage's detailed routing starts with a pass over the whole partition (1 h 5 min in signoff-11).
 
-The way here, run by run, is in `runs/` (signoff-1 to signoff-11, with the route, clock-tree and ECO records
+The way here, run by run, is in `runs/` (signoff-1 to signoff-12, with the route, clock-tree and ECO records
 between them).
 
 **RTL freeze: commit f7d8792.** Its one change after the first sign-off puts the ingress port signals straight
@@ -107,6 +115,12 @@ descriptor before its own, a ninth back-to-back DESC write got OKAY, STATUS read
 a failed UCI kept `core_busy` at 1 until the next table load. Each test failed before the mend and passes after
 it, and the layout was built again from the mended RTL. Nothing else in the RTL changed. A later change needs a
 reason from a report, a review or a failing test.
+
+**Release 1.3** is the commit that adds `runs/release-4.rst`: signoff-12's layout, which `signoff run --release`
+passed at both levels, and its hand-off (`make handoff RUN=signoff-12`, 36 files). `doc/release.rst` lists what
+changed: the partition's routed clock tree balanced by threshold voltage (register spread 26.0 ps at SS against
+49.0 in 1.2), the timing models' clock arrivals with it, and the stated limit that `clk` runs at least as fast
+as `hclk`. The RTL, the pins, the chains and the ports' behaviour are those of 1.2.
 
 **Release 1.2** is the commit that adds `runs/release-3.rst`: signoff-11's layout, which `signoff run --release`
 passed at both levels, and its hand-off (`make handoff RUN=signoff-11`, 36 files). `doc/release.rst` lists the
